@@ -1,0 +1,43 @@
+include = "signoff/array.limits.toml"
+design = "designs/array.json"
+
+[files]
+synth = "build/array/1_synth.v"
+odb = "build/array/final.odb"
+gds = "build/array/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "cgra_column"
+lef = "build/column/cgra_column.lef"
+gds = "build/column/final.gds"
+lib = { slow = "build/column/cgra_column_slow.lib", typical = "build/column/cgra_column_typ.lib", fast = "build/column/cgra_column_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/array_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/array_shift.sdc"]
+
+# asynchronous inputs, each brought in by a synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the pins drive the resets directly in scan shift"

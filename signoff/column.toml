@@ -1,0 +1,68 @@
+include = "signoff/column.limits.toml"
+design = "designs/column.json"
+
+[files]
+synth = "build/column/1_synth.v"
+odb = "build/column/final.odb"
+gds = "build/column/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/column_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/column_shift.sdc"]
+
+# window lanes: one budget per path class, see the specification, section Port budgets
+[[timing.port]]
+name = "win_*_in"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "win_*_out"
+modes = ["func"]
+output_ns = [0.0, 6.5]
+
+# south edge: registered on both sides, half of the usable period each
+[[timing.port]]
+name = "xb_*"
+modes = ["func"]
+input_ns = [0.0, 4.22]
+output_ns = [0.0, 4.22]
+
+[[timing.port]]
+name = "ctx_*"
+modes = ["func"]
+input_ns = [0.0, 4.22]
+output_ns = [0.0, 4.22]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 4.22]
+output_ns = [0.0, 4.22]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.22]
+
+# tester in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
