@@ -29,6 +29,18 @@ sdc = ["constraints/array_func.sdc"]
 name = "shift"
 sdc = ["constraints/array_shift.sdc"]
 
+# test pins in functional mode, kept to the south-edge budget of their clock
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
 # asynchronous inputs, each brought in by a synchronizer
 [[crossing]]
 scheme = "reset"

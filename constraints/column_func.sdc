@@ -1,0 +1,51 @@
+create_clock -name core_clk -period 8.70 [get_ports core_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# functional mode keeps the scan enable and the test mode low
+set_case_analysis 0 [get_ports scan_en]
+# functional mode keeps the reset bypass and clock gate test enables off
+set_case_analysis 0 [get_ports test_mode]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# board driver and load
+# The abstract views are written without the driver, because the model would add its delay to every arc.
+if {![info exists ::ideal_drive] || !$::ideal_drive} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# window lanes
+set lane_inputs [get_ports {win_w_in[*] win_e_in[*]}]
+set lane_outputs [get_ports {win_w_out[*] win_e_out[*]}]
+set_input_delay {*}$outside -max 5.5 $lane_inputs
+set_input_delay {*}$outside -min 0.0 $lane_inputs
+set_output_delay {*}$outside -max 6.5 $lane_outputs
+set_output_delay {*}$outside -min 0.0 $lane_outputs
+
+# A forwarded lane is timed with both port delays kept in the path-delay check,
+# so its bound is the input delay plus the 1.4 ns feedthrough plus the output delay.
+set_max_delay 13.4 -from [get_ports {win_w_in[*]}] -to [get_ports {win_e_out[*]}]
+# the same sum for the westbound feedthrough
+set_max_delay 13.4 -from [get_ports {win_e_in[*]}] -to [get_ports {win_w_out[*]}]
+
+# south edge, registered on both sides, half of the usable period each
+set south_inputs [get_ports {core_rst_n xb_rvalid xb_rdata[*] ctx_wvalid ctx_waddr[*] ctx_wdata[*] ctx_switch ctx_switch_id[*] ctl_run}]
+set south_outputs [get_ports {xb_wvalid xb_wdata[*] ctx_wready ctl_busy}]
+set_input_delay {*}$outside -max 4.22 $south_inputs
+set_input_delay {*}$outside -min 0.0 $south_inputs
+set_output_delay {*}$outside -max 4.22 $south_outputs
+set_output_delay {*}$outside -min 0.0 $south_outputs
+
+# test pins on the south edge
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 4.22 $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max 4.22 $test_outputs
+set_output_delay {*}$outside -min 0.0 $test_outputs

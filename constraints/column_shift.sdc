@@ -1,0 +1,28 @@
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# scan shift holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+# scan shift bypasses the reset pipeline and enables every clock gate
+set_case_analysis 1 [get_ports test_mode]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# tester driver and load
+# The abstract views are written without the driver, because the model would add its delay to every arc.
+if {![info exists ::ideal_drive] || !$::ideal_drive} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# every port against the tester
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 16.0 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 16.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

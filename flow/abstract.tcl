@@ -1,0 +1,21 @@
+source flow/lib/kit.tcl
+source flow/lib/reports.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+set view $::env(VIEW)
+read_kit_lefs
+if {$view eq "lef"} {
+    read_db $build/3_place.odb
+    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+    exit
+}
+
+# One corner a session, because with several loaded the fast view takes the slow clock-to-output.
+read_corners [list $view]
+read_db $build/3_place.odb
+set ::ideal_drive 1
+read_constraints $sdc_files
+set_kit_parasitics
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $view -library_name ${design}_$view -cell_name $design $build/${design}_$view.lib

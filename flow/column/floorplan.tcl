@@ -1,0 +1,213 @@
+source flow/lib/kit.tcl
+source flow/lib/reports.tcl
+source flow/column/setup.tcl
+set_thread_count 4
+
+read_kit_lefs
+read_corners $corners
+read_verilog $build/1_synth.v
+link_design $design
+read_constraints $sdc_files
+set_kit_dont_use
+
+# outline from the synthesized area
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
+set die_height [expr {round(($core_height + 2 * $core_margin_y) / 10.0) * 10.0}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um at %.0f%%, die %.0f x %.0f um" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}] $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+make_kit_tracks
+remove_buffers
+
+set core [$block getCoreArea]
+set core_x0 [to_um [$core xMin]]
+set core_y0 [to_um [$core yMin]]
+set core_x1 [to_um [$core xMax]]
+set core_y1 [to_um [$core yMax]]
+
+# context memory at the north end, pins facing south into the datapath
+set context [macros_of $context_master]
+if {[llength $context] != 1} {
+    utl::error FLW 10 "expected one $context_master, found [llength $context]"
+}
+set context [lindex $context 0]
+set context_width [to_um [[$context getMaster] getWidth]]
+set context_height [to_um [[$context getMaster] getHeight]]
+set context_x [expr {($die_width - $context_width) / 2}]
+set context_y [expr {$core_y1 - $context_height}]
+place_macro -macro_name [$context getName] -location [list $context_x $context_y] -orientation $context_orientation
+
+# operand banks on the east side at the south end, pin edges facing each other
+set banks [macros_of $bank_master]
+if {[llength $banks] != 2} {
+    utl::error FLW 11 "expected two $bank_master, found [llength $banks]"
+}
+lassign $banks bank_0 bank_1
+set bank_width [to_um [[$bank_0 getMaster] getWidth]]
+set bank_height [to_um [[$bank_0 getMaster] getHeight]]
+# one micron spare, because place_macro moves the banks onto the track grid
+set bank_x [expr {$core_x1 - $bank_width - 1.0}]
+place_macro -macro_name [$bank_0 getName] -location [list $bank_x $core_y0] -orientation [lindex $bank_orientations 0]
+place_macro -macro_name [$bank_1 getName] -location [list $bank_x [expr {$core_y0 + $bank_height + $bank_channel}]] \
+    -orientation [lindex $bank_orientations 1]
+
+# halos
+foreach inst [list $context $bank_0 $bank_1] {
+    set box [$inst getBBox]
+    set halo [um $macro_halo]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# south edge pins west of the banks, the clock in the middle of the free stretch
+set free_x0 [expr {$core_x0 + 4.0}]
+set free_x1 [expr {min($south_pin_limit, $bank_x - $macro_halo) - 4.0}]
+set clock_x [expr {($free_x0 + $free_x1) / 2}]
+set west_of_clock [concat core_rst_n xb_wvalid [port_bits xb_wdata*] ctl_run ctl_busy \
+    ctx_wvalid ctx_wready ctx_switch [port_bits ctx_switch_id*] [port_bits ctx_waddr*] [port_bits ctx_wdata*] \
+    scan_en test_mode [port_bits scan_in*] [port_bits scan_out*]]
+set east_of_clock [concat xb_rvalid [port_bits xb_rdata*]]
+proc place_south {names from to layers} {
+    set step [expr {($to - $from) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set x [expr {round(($from + ($index + 0.5) * $step) / 0.48) * 0.48}]
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size {0.3 1.0} -force_to_die_boundary
+        incr index
+    }
+}
+place_pin -pin_name core_clk -layer [lindex $south_layers 1] -location [list [expr {round($clock_x / 0.48) * 0.48}] 0] \
+    -pin_size {0.6 1.0} -force_to_die_boundary
+place_south [lreverse $west_of_clock] $free_x0 [expr {$clock_x - 1.0}] $south_layers
+place_south $east_of_clock [expr {$clock_x + 1.0}] $free_x1 $south_layers
+
+# window lanes, each eastbound bit and westbound bit at one height on both edges
+set band_y0 [expr {$core_y0 + 2 * $bank_height + $bank_channel + $macro_halo + 10.0}]
+set band_y1 [expr {$context_y - $macro_halo - 10.0}]
+set lane_bits [llength [port_bits win_w_in*]]
+set lane_step [expr {($band_y1 - $band_y0) / (2 * $lane_bits)}]
+puts [format "floorplan: window band %.1f to %.1f um, lane pitch %.2f um" $band_y0 $band_y1 $lane_step]
+for {set bit 0} {$bit < $lane_bits} {incr bit} {
+    set eastbound [expr {round(($band_y0 + (2 * $bit + 0.5) * $lane_step) / 0.42) * 0.42}]
+    set westbound [expr {round(($band_y0 + (2 * $bit + 1.5) * $lane_step) / 0.42) * 0.42}]
+    place_pin -pin_name "win_w_in\[$bit\]" -layer $lane_layer -location [list 0 $eastbound] -pin_size {1.0 0.3} -force_to_die_boundary
+    place_pin -pin_name "win_e_out\[$bit\]" -layer $lane_layer -location [list $die_width $eastbound] -pin_size {1.0 0.3} -force_to_die_boundary
+    place_pin -pin_name "win_e_in\[$bit\]" -layer $lane_layer -location [list $die_width $westbound] -pin_size {1.0 0.3} -force_to_die_boundary
+    place_pin -pin_name "win_w_out\[$bit\]" -layer $lane_layer -location [list 0 $westbound] -pin_size {1.0 0.3} -force_to_die_boundary
+}
+
+# Scan flops go in before the grid, because scan_replace crashes on IHP once the grid exists.
+scan_replace
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
+
+# SRAM read data leaves the macros late in the cycle, so the registers that capture it are fixed
+# in the rows beside each pin edge, under the pin that feeds them, the banks' in their channel.
+set row_height [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [to_um [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+proc row_at {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        if {[lindex [$row getOrigin] 1] == [um $y]} {
+            return $row
+        }
+    }
+    return NULL
+}
+
+# edge_y is the first row's lower edge, step is +1 to stack rows upward and -1 downward
+proc fix_read_registers {macro pattern edge_y step} {
+    global row_height site_width core_x0 core_x1
+    set read_pins {}
+    foreach iterm [$macro getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        lappend read_pins [list [expr {([to_um [$box xMin]] + [to_um [$box xMax]]) / 2}] $iterm]
+    }
+    array set row_end {}
+    set fixed 0
+    foreach pair [lsort -real -index 0 $read_pins] {
+        lassign $pair pin_x iterm
+        set loads {}
+        foreach sink [[$iterm getNet] getITerms] {
+            set inst [$sink getInst]
+            if {[[$sink getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+                lappend loads [list [$inst getName] $inst]
+            }
+        }
+        set level 0
+        foreach load [lsort -dictionary -index 0 $loads] {
+            set inst [lindex $load 1]
+            set width [to_um [[$inst getMaster] getWidth]]
+            set x [expr {$core_x0 + round(($pin_x - $width / 2 - $core_x0) / $site_width) * $site_width}]
+            while {[info exists row_end($level)] && max($x, $row_end($level)) + $width > $core_x1} {
+                incr level
+            }
+            if {[info exists row_end($level)]} {
+                set x [expr {max($x, $row_end($level))}]
+            }
+            set y [expr {$edge_y + $step * $level * $row_height}]
+            set row [row_at $y]
+            if {$row eq "NULL"} {
+                utl::error FLW 12 "no row at $y um for [$inst getName]"
+            }
+            set row_end($level) [expr {$x + $width}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation [um $x] [um $y]
+            $inst setPlacementStatus FIRM
+            incr fixed
+            incr level
+        }
+    }
+    return $fixed
+}
+
+set below_context [expr {$core_y0 + floor(($context_y - $macro_halo - $core_y0) / $row_height) * $row_height - $row_height}]
+set above_bank_0 [expr {$core_y0 + ceil(([to_um [[$bank_0 getBBox] yMax]] + $macro_halo - $core_y0) / $row_height) * $row_height}]
+set below_bank_1 [expr {$core_y0 + floor(([to_um [[$bank_1 getBBox] yMin]] - $macro_halo - $core_y0) / $row_height) * $row_height - $row_height}]
+puts "floorplan: [fix_read_registers $context {B_DOUT*} $below_context -1] context read registers fixed under the context memory"
+puts "floorplan: [fix_read_registers $bank_0 {A_DOUT*} $above_bank_0 1] bank 0 and [fix_read_registers $bank_1 {A_DOUT*} $below_bank_1 -1] bank 1 read registers fixed in the bank channel"
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 10.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# The SRAM supplies run upright on Metal4, so horizontal Metal5 straps cross them and join TopMetal1.
+define_pdn_grid -name sram -macro -cells [list $context_master $bank_master] -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
+    -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}] -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+pdngen
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,44 @@
+set design cgra_column
+set build [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]/column
+set reports $build/reports
+set sdc_files {constraints/column_func.sdc}
+set corners {slow fast}
+
+# floorplan
+set die_width 720.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+set utilization 0.52
+set context_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set context_orientation R0
+set bank_orientations {MX R0}
+set macro_halo 10.0
+set bank_channel 60.0
+set south_pin_limit 290.0
+set lane_layer Metal3
+set south_layers {Metal2 Metal4}
+
+# power grid
+set strap_width 4.0
+set strap_pitch 60.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# placement
+set place_density 0.62
+set timing_driven 1
+
+# routing
+set signal_layers Metal2-Metal5
+
+# views
+set extra_lefs {}
+set extra_libs {}
+
+# floorplan targets
+set pin_sides {
+    core_clk SOUTH core_rst_n SOUTH xb_* SOUTH ctx_* SOUTH ctl_* SOUTH scan_* SOUTH test_mode SOUTH
+    win_w_in* WEST win_w_out* WEST win_e_in* EAST win_e_out* EAST
+}
+set pin_pairs {win_w_in win_e_out win_e_in win_w_out}

@@ -1,0 +1,105 @@
+set kit_cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set kit_srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set sram_masters {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+
+array set corner_cells {
+    slow sg13g2_stdcell_slow_1p08V_125C
+    typ sg13g2_stdcell_typ_1p20V_25C
+    fast sg13g2_stdcell_fast_1p32V_m40C
+}
+array set corner_srams {
+    slow slow_1p08V_125C
+    typ typ_1p20V_25C
+    fast fast_1p32V_m55C
+}
+
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+}
+
+proc read_kit_lefs {{extra {}}} {
+    global kit_cells kit_srams sram_masters
+    read_lef $kit_cells/lef/sg13g2_tech.lef
+    read_lef $kit_cells/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+        read_lef $kit_srams/lef/$master.lef
+    }
+    foreach lef $extra {
+        read_lef $lef
+    }
+}
+
+# extra is a dict of corner to Liberty files of hardened blocks
+proc read_corners {corners {extra {}}} {
+    global kit_cells kit_srams sram_masters corner_cells corner_srams
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $kit_cells/lib/$corner_cells($corner).lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $kit_srams/lib/${master}_$corner_srams($corner).lib
+        }
+        if {[dict exists $extra $corner]} {
+            foreach lib [dict get $extra $corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    }
+}
+
+proc set_kit_parasitics {} {
+    global kit_platform
+    source $kit_platform/setRC.tcl
+}
+
+proc set_kit_dont_use {} {
+    global dont_use_cells
+    set_dont_use $dont_use_cells
+}
+
+# The platform's tracks miss the cell grid, so the lower layers follow the site (0.48 um) and row (0.42 um) pitches.
+proc make_kit_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    set named {}
+    foreach inst $found {
+        lappend named [list [$inst getName] $inst]
+    }
+    return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+}
+
+proc port_bits {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}

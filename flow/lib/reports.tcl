@@ -1,0 +1,135 @@
+# Reading an SDC stops the run when one of its object queries matches nothing.
+proc read_constraints {files} {
+    utl::teeStringBegin
+    foreach file $files {
+        read_sdc $file
+    }
+    set text [utl::teeStringEnd]
+    set misses [regexp -all -inline -line {^\[WARNING STA-\d+\].*not found.*$} $text]
+    if {[llength $misses]} {
+        utl::error FLW 1 "[llength $misses] constraints match nothing in $files"
+    }
+}
+
+proc worst_slack {corner side} {
+    return [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
+proc report_stage {stage} {
+    file mkdir $::reports
+    set file $::reports/$stage.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew capacitance fanout} -format full_clock_expanded -digits 3 > $file
+    report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew capacitance fanout} -format full_clock_expanded -digits 3 >> $file
+    report_tns -digits 3 >> $file
+    report_wns -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_design_area >> $file
+
+    set setup [worst_slack slow max]
+    set hold [worst_slack fast min]
+    set tns [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+    set area [sta::format_area [rsz::design_area] 0]
+    puts [format "stage %s: slow worst slack %.3f ns, tns %.2f ns, fast hold %.3f ns, area %s um2" \
+        $stage [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold] $area]
+}
+
+# Endpoints, clocks and ports that the SDC leaves untimed. Scan pins that no net reaches yet
+# (chains are stitched later) are counted apart.
+proc check_constrained {} {
+    utl::teeStringBegin
+    check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -verbose
+    set text [utl::teeStringEnd]
+    set misses 0
+    set floating 0
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {![string is space [string index $line 0]]} {
+            continue
+        }
+        set name [string trim $line]
+        set pin [sta::find_pin $name]
+        if {$pin ne "NULL" && [$pin net] eq "NULL" && [file tail $name] in {SCD SCE}} {
+            incr floating
+            continue
+        }
+        puts "check: untimed $name"
+        incr misses
+    }
+    if {$floating} {
+        puts "check: $floating unconnected scan pins wait for the chains"
+    }
+    if {!$misses} {
+        puts "check: every endpoint is constrained"
+    }
+    return $misses
+}
+
+# Every block lies inside the core, on the manufacturing grid, fixed, and clear of the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+    set misses 0
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            puts "check: macro $name lies outside the core"
+            incr misses
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            puts "check: macro $name is off the manufacturing grid"
+            incr misses
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "check: macro $name is not fixed ([$inst getPlacementStatus])"
+            incr misses
+        }
+        foreach other $boxes {
+            lassign $other other_name a0 b0 a1 b1
+            if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+                puts "check: macro $name overlaps $other_name"
+                incr misses
+            }
+        }
+        lappend boxes [list $name $x0 $y0 $x1 $y1]
+    }
+    if {!$misses} {
+        puts "check: [llength $boxes] macros are legal"
+    }
+    return $misses
+}
+
+# Every supply pin of every instance is on a supply net, and each supply net forms one grid.
+# Before legalization the cells sit off their rails, so only the grid itself is traced then.
+proc check_supplies {legal} {
+    set misses 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                puts "check: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+                incr misses
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        set options [expr {$legal ? {} : {-floorplanning}}]
+        if {[catch {check_power_grid -net $net {*}$options} message]} {
+            puts "check: grid of $net: $message"
+            incr misses
+        }
+    }
+    if {!$misses} {
+        puts "check: every supply pin is connected"
+    }
+    return $misses
+}

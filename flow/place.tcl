@@ -1,0 +1,50 @@
+source flow/lib/kit.tcl
+source flow/lib/reports.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count 4
+
+set step $::env(STEP)
+array set inputs {global 2_floorplan resize 3_1_global timing 3_2_resize detail 3_3_timing}
+array set outputs {global 3_1_global resize 3_2_resize timing 3_3_timing detail 3_place}
+
+read_kit_lefs $extra_lefs
+read_corners $corners $extra_libs
+read_db $build/$inputs($step).odb
+read_constraints $sdc_files
+set_kit_parasitics
+set_kit_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+switch $step {
+    global {
+        # every switching port gets its own buffer at the pin
+        buffer_ports -inputs -outputs
+
+        # Timing-driven placement runs virtual repairs, which have stopped on IHP (RSZ-2008), so the setup can turn it off.
+        set options [list -density $place_density -pad_left 1 -pad_right 1]
+        if {$timing_driven} {
+            lappend options -timing_driven
+        }
+        global_placement {*}$options
+    }
+    resize {
+        estimate_parasitics -placement
+        repair_design
+    }
+    timing {
+        estimate_parasitics -placement
+        repair_timing -setup -repair_tns 100
+    }
+    detail {
+        detailed_placement
+        check_placement -verbose
+        optimize_mirroring
+    }
+}
+
+# new buffers join the supply nets
+global_connect
+
+estimate_parasitics -placement
+report_stage $outputs($step)
+write_db $build/$outputs($step).odb
