@@ -729,7 +729,9 @@ Both banks use one address. With ``bank_mode`` 1 each issued op reads word
 bank_base + p[8:0] (mod 512), and with mode 3 it reads bank_base. With mode 2
 each captured crossbar word n, counted from 0 at the switch, writes bits 31:0
 to bank 0 and bits 63:32 to bank 1 at bank_base + n (mod 512). In modes 0 and
-2 the banks are not read, and operand selects 14 to 17 have no defined value.
+2 the banks are not read, and operand selects 14 to 17 keep the words of the
+last read of each bank (undefined before the first read), whatever is
+written meanwhile.
 
 Operand timing
 ~~~~~~~~~~~~~~
@@ -779,8 +781,12 @@ so the queue never overflows if the sender issues no write while it sees
 ``ctx_wready`` = 0.
 
 A word's read cycle is the cycle in which port B reads it, and a write is
-performed in the cycle in which port A writes it. The testbench can observe
-both at the context memory wrapper.
+performed in the cycle in which port A writes it. At the column ports, a write
+presented in cycle *m* is performed at the end of cycle *m* + 2, or *m* + 3 if
+it is held, and a switch presented in cycle *m* reads word *w* at the end of
+cycle *m* + 2 + *w*. A write presented in the same cycle as a switch therefore
+meets the read of word 0, and one presented three cycles after it meets the
+read of word 3.
 
 After reset the active and shadow contexts are 0 (every DPU NOP, free-run,
 group length 1), the output registers, register files and wp are 0, and no op
