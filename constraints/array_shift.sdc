@@ -34,3 +34,13 @@ set_input_delay {*}$core_outside -max 16.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 16.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# No chain crosses between the two clocks, so the synchronized crossings keep
+# their functional bound of one core period in shift too, without hold.
+set_max_delay 8.70 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# the same bound toward reg_clk
+set_max_delay 8.70 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# hold is not checked across the crossing, whose far side resamples through synchronizers
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# likewise toward reg_clk
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -73,7 +73,9 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both +seed=1",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=operands",
+      "+test=reset_both +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -859,6 +859,50 @@ floorplan from the synthesized netlist. For the column the core area is the
 column outline. For the array it is the south band less the keep-out, and
 only the top's own cells and macros count, not the columns.
 
+Recomputed from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave 20,880 column cells (271,283 um\ :sup:`2` of
+standard cells) and 7,433 cells of the top's own logic (143,021 um\ :sup:`2`),
+so the average cell is about 13 um\ :sup:`2` instead of 22. The outlines were
+recomputed at the same utilization targets, with the column width still set by
+the context memory. The keep-out stays a sixth of the die height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - First estimate
+     - Recomputed
+   * - Column cells and macros
+     - 673,064 um\ :sup:`2`
+     - 581,347 um\ :sup:`2`
+   * - Column outline
+     - 720 x 1,800 um (1:2.5)
+     - 720 x 1,580 um (1:2.2)
+   * - Top's own cells and macros
+     - 687,845 um\ :sup:`2`
+     - 522,874 um\ :sup:`2`
+   * - South band
+     - 510 um
+     - 389 um
+   * - Keep-out
+     - 385 um
+     - 333 um
+   * - Die
+     - 2,980 x 2,320 um (1.28:1)
+     - 2,980 x 1,998 um (1.49:1)
+   * - Gap between keep-out and columns
+     - 125 um
+     - 56 um
+
+The die is therefore wider than the planned 1.3:1, because the utilization
+targets fix the column and band heights while the column width is fixed by the
+context memory. The south pins of ``u_column_3`` still lie west of the
+keep-out, so its crossbar route runs straight north, and the ``so_`` output
+registers fill the rows between the keep-out and the column.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -239,6 +239,8 @@ class ArrayState:
         self.acc_known = [[True] * DPU_COUNT for _ in range(COLUMN_COUNT)]
         self.bank = [[[0, 0] for _ in range(512)] for _ in range(COLUMN_COUNT)]
         self.rf = [[[0] * 16, [0] * 16] for _ in range(COLUMN_COUNT)]
+        self.write_pointer = [0] * COLUMN_COUNT
+        self.bank_read = [None] * COLUMN_COUNT
         self.xb_word = [0] * COLUMN_COUNT
 
     def load_banks(self, words, base=0):
@@ -247,6 +249,27 @@ class ArrayState:
                 self.bank[column][(base + index) & 511] = [word & 0xFFFFFFFF, word >> 32]
             if words:
                 self.xb_word[column] = words[-1]
+
+    def write_samples(self, words):
+        """Crossbar words taken with rf_wmode 1, two samples each, low sample first."""
+        for column in range(COLUMN_COUNT):
+            for word in words:
+                for value in (word & 0xFFFFFFFF, word >> 32):
+                    slot = self.write_pointer[column]
+                    self.rf[column][0][slot] = u16(value >> 16)
+                    self.rf[column][1][slot] = u16(value)
+                    self.write_pointer[column] = (slot + 1) % 16
+            if words:
+                self.xb_word[column] = words[-1]
+
+    def write_results(self, contexts):
+        """Result writes of at least 16 groups of settled outputs fill every slot."""
+        for column, context in enumerate(contexts):
+            if context.rf_wmode in (2, 3):
+                first = 0 if context.rf_wmode == 2 else 2
+                self.rf[column][0] = [u16(self.out[column][first])] * 16
+                self.rf[column][1] = [u16(self.out[column][first + 1])] * 16
+                self.write_pointer[column] = None
 
     def lanes(self, contexts, out):
         east = [[0] * LANE_COUNT for _ in range(COLUMN_COUNT)]
@@ -282,13 +305,17 @@ class ArrayState:
                 raise ValueError("stream-mode register reads are modelled by the FIR and pass models")
             return s16(self.rf[column][port // 2][context.dpus[port].rf_addr])
         if SEL_BANK <= select < SEL_BANK + 4:
+            index = select - SEL_BANK
             if context.bank_mode == 1:
                 address = (context.bank_base + phase) & 511
             elif context.bank_mode == 3:
                 address = context.bank_base
+            elif self.bank_read[column] is None:
+                raise ValueError("bank operand in bank mode 0 or 2 before a known read")
             else:
-                raise ValueError("bank operand needs bank mode 1 or 3")
-            index = select - SEL_BANK
+                # modes 0 and 2 keep the words of the last read
+                word = self.bank_read[column][index // 2]
+                return s16(word >> (16 * (index % 2)))
             word = self.bank[column][address][index // 2]
             return s16(word >> (16 * (index % 2)))
         if SEL_XB <= select < SEL_XB + 4:
@@ -330,6 +357,10 @@ class ArrayState:
         for column, context in enumerate(contexts):
             for index, dpu in enumerate(context.dpus):
                 self.acc_known[column][index] = dpu.op != MAC
+            if context.bank_mode == 3:
+                self.bank_read[column] = list(self.bank[column][context.bank_base])
+            elif context.bank_mode == 1:
+                self.bank_read[column] = None
         return [word_from_outputs(row) for row in out]
 
     def depends_on_outputs(self, contexts):

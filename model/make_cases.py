@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench vectors under tests/cases from the reference model."""
 
+import copy
 import os
 import random
 import sys
@@ -310,6 +311,340 @@ def dpu_case():
     return script.finish()
 
 
+def sample_load(script, words):
+    """Records that write the register files of every column from the stream."""
+    for word in words:
+        script.push(word & FULL)
+        script.push(word >> 32)
+    load = m.Context(rf_wmode=1)
+    records = m.rec_rewrite(0xF, 0, load.words())
+    records += m.rec_switch(0xF, [0, 0, 0, 0])
+    records += m.rec_stream(len(words), 0)
+    records += m.rec_wait(32)
+    return records
+
+
+LANE_SELECTS = set(range(m.SEL_WEST, m.SEL_RF))
+OUTPUT_SELECTS = set(range(m.SEL_OUT, m.SEL_OUT + 4))
+UNUSED_SELECT = m.SEL_OUT + 4
+ZERO_SELECTS = {m.SEL_ZERO} | set(range(UNUSED_SELECT, 32))
+
+
+def operand_sources(state, column, context, east, west, out):
+    """Value of every select for the last op of a group."""
+    return [state.operand(column, context, select, east, west, out, context.length - 1)
+            for select in range(32)]
+
+
+def tied_select(column, select):
+    # lanes that enter at the array edge are tied to zero
+    return (column == 0 and select in range(m.SEL_WEST, m.SEL_EAST)) or \
+        (column == 3 and select in range(m.SEL_EAST, m.SEL_RF))
+
+
+def informative(column, values, select):
+    """A select is worth a check when its value can be told from every other source."""
+    if select in ZERO_SELECTS or tied_select(column, select):
+        return True
+    value = values[select]
+    if value == 0:
+        return False
+    return all(values[other] != value for other in range(32) if other != select)
+
+
+def operands_case():
+    rng = random.Random(9)
+    script = Script()
+    state = m.ArrayState()
+    steps = Steps(state)
+    script.output_mode(0)
+
+    def small():
+        return rng.choice([-1, 1]) * rng.randint(16, 8000)
+
+    # register files first, while wp is 0 after reset; low nibbles give shift amounts
+    rf0 = [(small() & ~15) | slot for slot in range(16)]
+    rf1 = [(small() & ~15) | (15 - slot) for slot in range(16)]
+    samples = [m.sample(rf0[slot], rf1[slot]) for slot in range(16)]
+    sample_words = [samples[2 * j] | samples[2 * j + 1] << 32 for j in range(8)]
+    chunk = Chunk(script)
+    chunks = [chunk]
+    chunk += sample_load(script, sample_words)
+    state.write_samples(sample_words)
+
+    # banks: sweep words, shift words, then the word left in the crossbar input register
+    sweep_words = 64
+    shift_base = 64
+    shift_amounts = [0, 3, 5, 10, 12, 15]
+    shift_steps = 2 * len(shift_amounts)
+    shift_plan = {}
+    bank_values = [[small() for _ in range(4)] for _ in range(sweep_words)]
+    for step in range(shift_steps):
+        for column in range(4):
+            for index in range(4):
+                left = (step + column + index) % 2 == 0
+                amount = shift_amounts[(step // 2 + column + index) % len(shift_amounts)]
+                shift_plan[step, column, index] = (m.SHL if left else m.SHR, amount)
+    shift_values = {}
+    while True:
+        seen = set()
+        for step in range(shift_steps):
+            for column in range(4):
+                values = []
+                for index in range(4):
+                    op, amount = shift_plan[step, column, index]
+                    # half of the amounts take negative values, so each op sees both signs
+                    negative = amount in (3, 10, 15)
+                    if op == m.SHL:
+                        limit = 1 << (15 - amount)
+                        value = -rng.randint(1, limit) if negative else rng.randint(1, limit - 1)
+                    else:
+                        value = -rng.randint(4096, 32768) if negative else rng.randint(4096, 32767)
+                    values.append(value)
+                shift_values[step, column] = values
+                results = tuple(m.output_value(m.alu(shift_plan[step, column, index][0], values[index],
+                                                     shift_plan[step, column, index][1], 0, True), 0)
+                                for index in range(4))
+                seen.add(results)
+        if len(seen) == 4 * shift_steps:
+            break
+    for step in range(shift_steps):
+        for column in range(4):
+            bank_values.append(shift_values[step, column])
+    bank_values.append([small() for _ in range(4)])
+    bank_words = [m.word_from_outputs(values) for values in bank_values]
+    chunk += bank_load(script, bank_words)
+    state.load_banks(bank_words)
+
+    # every select of both operands of every DPU, with ADD and SUB
+    needs = {(c, d, operand, select) for c in range(4) for d in range(4)
+             for operand in range(2) for select in range(32)}
+    constant = [s for s in range(32) if s not in LANE_SELECTS and s not in OUTPUT_SELECTS]
+
+    def pick(column, index, operand, allowed, values):
+        useful = [s for s in allowed if informative(column, values, s)]
+        fresh = [s for s in useful if (column, index, operand, s) in needs]
+        return rng.choice(fresh or useful or allowed)
+
+    def column_setup(column):
+        mode = 3
+        known = state.bank_read[column] is not None
+        roll = rng.random()
+        if known and roll < 0.25:
+            mode = rng.choice([0, 2])
+        elif roll > 0.92:
+            mode = 1
+        if mode == 1:
+            base = rng.randrange(sweep_words - 16)
+        else:
+            base = rng.randrange(sweep_words)
+        while mode in (0, 2) and state.bank[column][base] == state.bank_read[column]:
+            base = rng.randrange(sweep_words)
+        addresses = rng.sample(range(16), 2) + rng.sample(range(16), 2)
+        dpus = [m.Dpu(rf_addr=addresses[d]) for d in range(4)]
+        return m.Context(dpus, imm=small(), glen=4, bank_mode=mode, bank_base=base,
+                         rf_wmode=rng.choice([0, 0, 0, 1]), xb_send=1)
+
+    def try_step():
+        contexts = [column_setup(c) for c in range(4)]
+        drivers = [[rng.random() < 0.5 for _ in range(4)] for _ in range(4)]
+        east, west = state.lanes(contexts, state.out)
+        out = [list(row) for row in state.out]
+
+        # drivers read constant sources only, so the lanes hold still
+        for c, context in enumerate(contexts):
+            values = operand_sources(state, c, context, east, west, out)
+            for d in range(4):
+                if not drivers[c][d]:
+                    continue
+                allowed = constant + [s for s in LANE_SELECTS if tied_select(c, s)]
+                dpu = context.dpus[d]
+                dpu.opa = pick(c, d, 0, allowed, values)
+                dpu.opb = pick(c, d, 1, allowed, values)
+                dpu.op = rng.choice([m.ADD, m.SUB])
+                dpu.drive_e = int(rng.random() < 0.75)
+                dpu.drive_w = int(rng.random() < 0.75)
+                out[c][d] = m.output_value(m.alu(dpu.op, values[dpu.opa], values[dpu.opb], 0, True), 0)
+        east, west = state.lanes(contexts, out)
+
+        # readers take lanes and driver outputs too, and hold their own output against zero
+        for c, context in enumerate(contexts):
+            values = operand_sources(state, c, context, east, west, out)
+            for d in range(4):
+                if drivers[c][d]:
+                    continue
+                allowed = constant + sorted(LANE_SELECTS)
+                allowed += [m.SEL_OUT + j for j in range(4) if drivers[c][j]]
+                dpu = context.dpus[d]
+                dpu.op = rng.choice([m.ADD, m.SUB])
+                own = m.SEL_OUT + d
+                hold = (c, d, 0, own) in needs or (c, d, 1, own) in needs
+                if rng.random() < (0.4 if hold else 0.05):
+                    own_operand = rng.randrange(2)
+                    zero = pick(c, d, 1 - own_operand, sorted(ZERO_SELECTS), values)
+                    if own_operand == 0:
+                        dpu.opa, dpu.opb = own, zero
+                    else:
+                        dpu.opa, dpu.opb, dpu.op = zero, own, m.ADD
+                else:
+                    dpu.opa = pick(c, d, 0, allowed, values)
+                    dpu.opb = pick(c, d, 1, allowed, values)
+        return contexts
+
+    def checked(contexts, before, after):
+        """Selects of a step whose values can be told apart, with the step settled."""
+        east, west = after.lanes(contexts, after.out)
+        found = set()
+        for c, context in enumerate(contexts):
+            values = operand_sources(before, c, context, east, west, after.out)
+            for d, dpu in enumerate(context.dpus):
+                for operand, select in enumerate((dpu.opa, dpu.opb)):
+                    check = list(values)
+                    if select == m.SEL_OUT + d:
+                        check[select] = before.out[c][d]
+                    if informative(c, check, select):
+                        found.add((c, d, operand, select))
+        return found
+
+    sweep = 0
+    while needs and sweep < 64:
+        best = None
+        for _ in range(40):
+            contexts = try_step()
+            trial = copy.deepcopy(state)
+            outputs = trial.settle(contexts)
+            values = [v for row in trial.out for v in row]
+            if max(abs(v) for v in values) > 32000:
+                continue
+            if any(word in steps.seen_words for word in outputs) or len(set(outputs)) < 4:
+                continue
+            score = len(checked(contexts, state, trial) & needs)
+            if best is None or score > best[0]:
+                best = (score, contexts)
+        if best is None:
+            raise ValueError("no sweep step found")
+        contexts = best[1]
+        before = copy.deepcopy(state)
+        ids = [2 + c + 4 * (sweep % 8) for c in range(4)]
+        if len(chunks[-1]) > 300:
+            chunks.append(Chunk(script))
+        steps.add(script, chunks[-1], contexts, ids)
+        needs -= checked(contexts, before, state)
+        sweep += 1
+    print(f"operands: {sweep} sweep steps, {len(needs)} selects left unchecked", file=sys.stderr)
+
+    # shifts left and right by amounts with every bit both ways, from bank and register ports
+    for step in range(shift_steps):
+        contexts = []
+        for column in range(4):
+            dpus = []
+            addresses = [0] * 4
+            for index in range(4):
+                op, amount = shift_plan[step, column, index]
+                addresses[index] = amount if index < 2 else 15 - amount
+                dpus.append(m.Dpu(m.SEL_BANK + index, m.SEL_RF + index, op))
+            m.set_read_addresses(dpus, addresses)
+            contexts.append(m.Context(dpus, imm=small(), glen=4, bank_mode=3,
+                                      bank_base=shift_base + 4 * step + column, xb_send=1))
+        if len(chunks[-1]) > 300:
+            chunks.append(Chunk(script))
+        steps.add(script, chunks[-1], contexts, [2 + c + 4 * (step % 8) for c in range(4)])
+    run_chunks(script, chunks)
+
+    # the bank words of the last read stay through loads and idle contexts; the stream
+    # records leave CTRL.stream on, so it is turned off before words are pushed
+    script.write(m.REG_CTRL, 0)
+    chunks = [Chunk(script)]
+    hold_base = 200
+    hold_words = [m.word_from_outputs([small() for _ in range(4)]) for _ in range(8)]
+    read_bases = [hold_base + 1 + 2 * c for c in range(4)]
+
+    def bank_reader(column, mode, base):
+        dpus = [m.Dpu(m.SEL_BANK + d, UNUSED_SELECT + d, m.ADD) for d in range(4)]
+        dpus[column].opb = m.SEL_IMM
+        return m.Context(dpus, imm=small(), glen=4, bank_mode=mode, bank_base=base, xb_send=1)
+
+    old_words = [m.word_from_outputs([small() for _ in range(4)]) for _ in range(8)]
+    chunk = chunks[0]
+    chunk += bank_load(script, old_words, base=hold_base)
+    state.load_banks(old_words, base=hold_base)
+    steps.add(script, chunk, [bank_reader(c, 3, read_bases[c]) for c in range(4)], [2, 3, 4, 5])
+    run_chunks(script, chunks)
+
+    # a load over the words just read, with the bank operands in use
+    script.write(m.REG_CTRL, 0)
+    for word in hold_words:
+        script.push(word & FULL)
+        script.push(word >> 32)
+    chunks = [Chunk(script)]
+    chunk = chunks[0]
+    contexts = [bank_reader(c, 2, hold_base) for c in range(4)]
+    chunk += steps.rewrites(contexts, [6, 7, 8, 9])
+    chunk += m.rec_switch(0xF, [6, 7, 8, 9]) + m.rec_stream(len(hold_words), 1) + m.rec_wait(64)
+    chunk += m.rec_stream(0, 0) + m.rec_wait(48)
+    outputs = state.settle(contexts)
+    steps.expect_words(script, contexts, outputs)
+    state.load_banks(hold_words, base=hold_base)
+
+    # idle and load modes afterwards, based on the new words
+    for mode, ids in ((0, [10, 11, 12, 13]), (2, [14, 15, 16, 17])):
+        contexts = [bank_reader(c, mode, hold_base + 6 - 2 * c) for c in range(4)]
+        steps.add(script, chunk, contexts, ids)
+
+    # a fresh read sees the new words
+    steps.add(script, chunk, [bank_reader(c, 3, read_bases[c]) for c in range(4)], [18, 19, 20, 21])
+    run_chunks(script, chunks)
+
+    # result writes in both modes, with every bit both ways, then read back
+    script.write(m.REG_CTRL, 0)
+    chunks = [Chunk(script)]
+    chunk = chunks[0]
+    patterns = [0x5A3C, 0x0FF0, 0x33CC, 0x6996]
+    result_words = []
+    for turn in range(4):
+        values = []
+        for column in range(4):
+            row = [m.s16(patterns[(index + column) % 4] ^ (0x0F0F if turn % 2 else 0)
+                         ^ (0xFFFF if turn >= 2 else 0))
+                   for index in range(4)]
+            values.append(row)
+        result_words.append(values)
+    flat = [m.word_from_outputs(row) for values in result_words for row in values]
+    result_base = 300
+    chunk += bank_load(script, flat, base=result_base)
+    state.load_banks(flat, base=result_base)
+    for turn in range(4):
+        mode = 2 + turn % 2
+        contexts = []
+        for column in range(4):
+            dpus = [m.Dpu(m.SEL_BANK + d, m.SEL_ZERO, m.PASS) for d in range(4)]
+            contexts.append(m.Context(dpus, glen=4, bank_mode=3, rf_wmode=mode,
+                                      bank_base=result_base + 4 * turn + column, xb_send=1))
+        ids = [30 + c for c in range(4)]
+        chunk += steps.rewrites(contexts, ids)
+        chunk += m.rec_switch(0xF, ids) + m.rec_stream(0, 1) + m.rec_wait(16 * 16 + 120)
+        chunk += m.rec_stream(0, 0) + m.rec_wait(48)
+        outputs = state.settle(contexts)
+        steps.expect_words(script, contexts, outputs)
+        state.write_results(contexts)
+
+        # every read port, one of them subtracted from the immediate
+        contexts = []
+        for column in range(4):
+            dpus = [m.Dpu(m.SEL_RF + d, m.SEL_ZERO, m.PASS) for d in range(4)]
+            dpus[(turn + column) % 4] = m.Dpu(m.SEL_IMM, m.SEL_RF + (turn + column) % 4, m.SUB)
+            m.set_read_addresses(dpus, rng.sample(range(16), 4))
+            contexts.append(m.Context(dpus, imm=rng.randint(-9, 9), glen=4, rf_wmode=rng.choice([0, 1]),
+                                      xb_send=1))
+        if len(chunk) > 300:
+            chunks.append(Chunk(script))
+            chunk = chunks[-1]
+        steps.add(script, chunk, contexts, [34 + c + 4 * turn for c in range(4)])
+    run_chunks(script, chunks)
+    script.read(m.REG_STATUS, 0, m.STATUS_OVERRUN | m.STATUS_BAD_RECORD)
+    return script.finish()
+
+
 def window_case():
     rng = random.Random(5)
     script = Script()
@@ -551,6 +886,23 @@ def context_case():
         script.expect(steps.step, state.settle(contexts)[column])
         steps.step += 1
         script.check()
+
+    # a rewrite right behind a switch to the same context reaches only the next switch,
+    # because the switch record waits for the load
+    chunks = [Chunk(script)]
+    chunk = chunks[0]
+    old_set = [tagged(tag + 40 + column, base=column) for column in range(4)]
+    new_set = [variant(tag + 50 + column, 4 + column) for column in range(4)]
+    for column in range(4):
+        chunk += m.rec_rewrite(1 << column, 60, old_set[column].words())
+    chunk += m.rec_switch(0xF, [60] * 4)
+    for column in range(4):
+        chunk += m.rec_rewrite(1 << column, 60, new_set[column].words())
+    chunk += m.rec_stream(0, 1) + m.rec_wait(96) + m.rec_stream(0, 0) + m.rec_wait(48)
+    expect_step(old_set)
+    chunk += run_records([60] * 4)
+    expect_step(new_set)
+    run_chunks(script, chunks)
     script.read(m.REG_CONTEXT | 0x123, 0)
     script.read(m.REG_STATUS, 0, m.STATUS_OVERRUN | m.STATUS_BAD_RECORD)
     return script.finish()
@@ -859,6 +1211,7 @@ def main():
     write_hex("window_script.hex", window_case())
     write_hex("context_script.hex", context_case())
     write_hex("sequencer_script.hex", sequencer_case())
+    write_hex("operands_script.hex", operands_case())
     write_hex("pass_script.hex", pass_case())
 
 

@@ -333,6 +333,18 @@ module cgra_tb;
   realtime ack_time;
   bit abandon_on_reset = 0;
 
+  // the bus lines carry noise whenever reg_req is low, from their own generator so
+  // that the other random choices of a run stay as they were
+  logic [31:0] bus_noise_state = 32'h0F1E_2D3C;
+
+  task automatic scramble_bus();
+    bus_noise_state = source_step(bus_noise_state);
+    reg_addr = bus_noise_state[31:16];
+    reg_write = bus_noise_state[0];
+    bus_noise_state = source_step(bus_noise_state);
+    reg_wdata = bus_noise_state;
+  endtask
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit completed);
     int waited;
@@ -374,6 +386,7 @@ module cgra_tb;
     end
     @(negedge reg_clk);
     reg_req = 1'b0;
+    scramble_bus();
     waited = 0;
     while (reg_ack || !reg_rst_n) begin
       @(posedge reg_clk);
@@ -635,6 +648,7 @@ module cgra_tb;
   task automatic pulse_reg_reset();
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
+    scramble_bus();
     #(RESET_NS);
     reg_rst_n = 1'b1;
   endtask
@@ -643,6 +657,7 @@ module cgra_tb;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
+    scramble_bus();
     #(RESET_NS);
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -1126,7 +1141,7 @@ module cgra_tb;
     // runs
     case (test_name)
       "workload": test_workload();
-      "window", "context", "dpu", "sequencer": test_directed(test_name);
+      "window", "context", "dpu", "sequencer", "operands": test_directed(test_name);
       "backpressure": test_backpressure();
       "regport": test_regport();
       "reset_core": test_reset_core();
