@@ -1,10 +1,14 @@
 include = "signoff/array.limits.toml"
 design = "designs/array.json"
 
+[vars]
+array = "build/array"
+column = "build/column"
+
 [files]
-synth = "build/array/1_synth.v"
-odb = "build/array/final.odb"
-gds = "build/array/final.gds"
+synth = "$array/1_synth.v"
+odb = "$array/final.odb"
+gds = "$array/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -17,9 +21,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "cgra_column"
-lef = "build/column/cgra_column.lef"
-gds = "build/column/final.gds"
-lib = { slow = "build/column/cgra_column_slow.lib", typical = "build/column/cgra_column_typ.lib", fast = "build/column/cgra_column_fast.lib" }
+lef = "$column/cgra_column.lef"
+gds = "$column/final.gds"
+lib = { slow = "$column/cgra_column_slow.lib", typical = "$column/cgra_column_typ.lib", fast = "$column/cgra_column_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -53,3 +57,9 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the pins drive the resets directly in scan shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after synthesis, and the RTL holds scan_out low"

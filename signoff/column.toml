@@ -59,6 +59,13 @@ name = "core_rst_n"
 modes = ["func"]
 input_ns = [0.0, 4.22]
 
+# scan chain ends on the south edge, registered at the edge like the other south ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.22]
+output_ns = [0.0, 4.22]
+
 # tester in scan shift
 [[timing.port]]
 name = "*"
@@ -70,3 +77,9 @@ output_ns = [0.0, 16.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after synthesis, and the RTL ties scan_out low"
