@@ -12,10 +12,11 @@ PERIOD_NS := 8.70
 
 export BUILD_ROOT := $(BUILD)
 
-.PHONY: all ci ci-signoff ci-early synth-column floorplan-column place-column abstract-column \
-	synth-array floorplan-array place-array ci-flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all ci ci-signoff ci-early synth-column floorplan-column place-column cts-column route-column final-column \
+	views-column abstract-column cts-array route-array final-array layout \
+	synth-array floorplan-array place-array ci-flow check-floorplan check-floorplan-array check-floorplan-bad clean FORCE
 
-all: place-column place-array
+all: layout
 
 # A stamp holds the sha256 sums of a stage's inputs and is rewritten only when
 # one of them changes, so that a stage reruns on new content and not on a new date.
@@ -29,6 +30,25 @@ endef
 define openroad
 	@mkdir -p $(dir $(2))
 	$(3) openroad -exit -no_init -log $(2) $(1) > /dev/null || { tail -40 $(2); exit 1; }
+endef
+
+# GDS from the final DEF with the kit's layer map, the cells' and macros' GDS merged in
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(KIT_SRAMS)/gds/$(master).gds)
+STREAM_LEFS := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(SRAM_MASTERS),$(KIT_SRAMS)/lef/$(master).lef)
+
+# The SRAMs' bit cells that have no layers of their own are allowed to stay empty.
+define stream
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+		--output $(1)/klayout.lyt --reference-dir $(1) --map-files $(KIT_MAP) --lef-files $(STREAM_LEFS) $(4) > /dev/null
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+		klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def -rd "in_files=$(KIT_CELLS)/gds/sg13g2_stdcell.gds $(3)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(KIT_MAP) \
+		-r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/stream.log 2>&1 || { tail -20 $(1)/logs/stream.log; exit 1; }
 endef
 
 # column synthesis
@@ -75,10 +95,44 @@ $(COLUMN)/3_place.odb: $(COLUMN)/3_place.inputs
 
 place-column: $(COLUMN)/3_place.odb
 
-# column abstract, each timing view in a session of its own
+# column clock tree, with timing repaired on it
+$(COLUMN)/4_cts.inputs: $(COLUMN)/3_place.odb flow/column/clock.tcl $(COLUMN_SETUP) FORCE
+	$(stamp)
+
+$(COLUMN)/4_cts.odb: $(COLUMN)/4_cts.inputs
+	$(call openroad,flow/column/clock.tcl,$(COLUMN)/logs/4_cts.log)
+
+cts-column: $(COLUMN)/4_cts.odb
+
+# column routing, global then detailed, a trim of the routed clock tree, and the final database, netlist and GDS
+$(COLUMN)/5_1_grt.inputs: $(COLUMN)/4_cts.odb flow/route.tcl $(COLUMN_SETUP) FORCE
+	$(stamp)
+$(COLUMN)/5_2_route.inputs: $(COLUMN)/5_1_grt.odb flow/route.tcl $(COLUMN_SETUP) FORCE
+	$(stamp)
+$(COLUMN)/5_3_trim.inputs: $(COLUMN)/5_2_route.odb flow/column/trim.tcl $(COLUMN_SETUP) FORCE
+	$(stamp)
+$(COLUMN)/final.inputs: $(COLUMN)/5_3_trim.odb flow/final.tcl $(COLUMN_SETUP) FORCE
+	$(stamp)
+
+$(COLUMN)/5_1_grt.odb: $(COLUMN)/5_1_grt.inputs
+	$(call openroad,flow/route.tcl,$(COLUMN)/logs/5_1_grt.log,LEVEL=column STEP=global)
+$(COLUMN)/5_2_route.odb: $(COLUMN)/5_2_route.inputs
+	$(call openroad,flow/route.tcl,$(COLUMN)/logs/5_2_route.log,LEVEL=column STEP=detail)
+$(COLUMN)/5_3_trim.odb: $(COLUMN)/5_3_trim.inputs
+	$(call openroad,flow/column/trim.tcl,$(COLUMN)/logs/5_3_extract.log,STEP=extract)
+	$(call openroad,flow/column/trim.tcl,$(COLUMN)/logs/5_3_trim.log,STEP=trim)
+$(COLUMN)/final.odb: $(COLUMN)/final.inputs
+	$(call openroad,flow/final.tcl,$(COLUMN)/logs/6_final.log,LEVEL=column SOURCE=5_3_trim)
+$(COLUMN)/final.gds: $(COLUMN)/final.odb
+	$(call stream,$(COLUMN),cgra_column,$(SRAM_GDS))
+
+route-column: $(COLUMN)/5_3_trim.odb
+final-column: $(COLUMN)/final.gds
+
+# column views from the routed column, each timing view in a session of its own
 COLUMN_VIEWS := $(COLUMN)/cgra_column.lef $(foreach corner,slow typ fast,$(COLUMN)/cgra_column_$(corner).lib)
 
-$(COLUMN)/abstract.inputs: $(COLUMN)/3_place.odb flow/abstract.tcl $(COLUMN_SETUP) FORCE
+$(COLUMN)/abstract.inputs: $(COLUMN)/final.odb flow/abstract.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
 
 $(COLUMN)/cgra_column.lef: $(COLUMN)/abstract.inputs
@@ -86,7 +140,8 @@ $(COLUMN)/cgra_column.lef: $(COLUMN)/abstract.inputs
 $(COLUMN)/cgra_column_%.lib: $(COLUMN)/abstract.inputs
 	$(call openroad,flow/abstract.tcl,$(COLUMN)/logs/abstract_$*.log,LEVEL=column VIEW=$*)
 
-abstract-column: $(COLUMN_VIEWS)
+views-column: $(COLUMN_VIEWS)
+abstract-column: views-column
 
 # array synthesis, with the column as a black box
 $(ARRAY)/1_synth.inputs: $(RTL) flow/synth.tcl $(FLOW_LIB) FORCE
@@ -131,6 +186,34 @@ $(ARRAY)/3_place.odb: $(ARRAY)/3_place.inputs
 
 place-array: $(ARRAY)/3_place.odb
 
+# array clock trees, routing and the final database, netlist and GDS with the column merged in
+$(ARRAY)/4_cts.inputs: $(ARRAY)/3_place.odb flow/array/clock.tcl $(ARRAY_SETUP) FORCE
+	$(stamp)
+$(ARRAY)/5_1_grt.inputs: $(ARRAY)/4_cts.odb flow/route.tcl $(ARRAY_SETUP) FORCE
+	$(stamp)
+$(ARRAY)/5_2_route.inputs: $(ARRAY)/5_1_grt.odb flow/route.tcl $(ARRAY_SETUP) FORCE
+	$(stamp)
+$(ARRAY)/final.inputs: $(ARRAY)/5_2_route.odb flow/final.tcl $(ARRAY_SETUP) FORCE
+	$(stamp)
+
+$(ARRAY)/4_cts.odb: $(ARRAY)/4_cts.inputs
+	$(call openroad,flow/array/clock.tcl,$(ARRAY)/logs/4_cts.log)
+$(ARRAY)/5_1_grt.odb: $(ARRAY)/5_1_grt.inputs
+	$(call openroad,flow/route.tcl,$(ARRAY)/logs/5_1_grt.log,LEVEL=array STEP=global)
+$(ARRAY)/5_2_route.odb: $(ARRAY)/5_2_route.inputs
+	$(call openroad,flow/route.tcl,$(ARRAY)/logs/5_2_route.log,LEVEL=array STEP=detail)
+$(ARRAY)/final.odb: $(ARRAY)/final.inputs
+	$(call openroad,flow/final.tcl,$(ARRAY)/logs/6_final.log,LEVEL=array SOURCE=5_2_route)
+$(ARRAY)/final.gds: $(ARRAY)/final.odb $(COLUMN)/final.gds
+	$(call stream,$(ARRAY),cgra_array,$(SRAM_GDS) $(COLUMN)/final.gds,$(COLUMN)/cgra_column.lef)
+
+cts-array: $(ARRAY)/4_cts.odb
+route-array: $(ARRAY)/5_2_route.odb
+final-array: $(ARRAY)/final.gds
+
+# both levels to GDS
+layout: final-column final-array
+
 # CI: the column through global placement, its constraint and layout checks, and the floorplan targets
 ci-flow: $(COLUMN)/3_1_global.odb
 	$(call openroad,flow/check.tcl,$(COLUMN)/logs/check_3_1_global.log,LEVEL=column DATABASE=$< LEGAL=0)
@@ -141,6 +224,11 @@ ci-flow: $(COLUMN)/3_1_global.odb
 check-floorplan: $(COLUMN)/3_1_global.odb
 	$(call openroad,scripts/check_floorplan.tcl,$(COLUMN)/logs/check_floorplan.log,LEVEL=column DATABASE=$<)
 	@grep -E "^(PASS|FAIL|OPEN|N/A)" $(COLUMN)/logs/check_floorplan.log
+
+# The array's die is wider than the 1.2 to 1.4 aspect target, so this check reports a miss.
+check-floorplan-array: $(ARRAY)/3_1_global.odb
+	$(call openroad,scripts/check_floorplan.tcl,$(ARRAY)/logs/check_floorplan.log,LEVEL=array DATABASE=$<)
+	@grep -E "^(PASS|FAIL|OPEN|N/A)" $(ARRAY)/logs/check_floorplan.log
 
 # The check must refuse a floorplan held to a wrong target: bank 0 expected in R0 instead of MX.
 check-floorplan-bad: $(COLUMN)/3_1_global.odb
@@ -166,3 +254,114 @@ ci: ci-signoff ci-flow check-floorplan-bad ci-early
 
 clean:
 	rm -rf $(COLUMN) $(ARRAY)
+
+# own checks of what signoff does not judge, each reading what the build has reached
+OWN ?= $(BUILD)/own
+export OWN_VIEWS := $(OWN)/views
+PYTHON_EXE ?= python3
+level_dbs = $(wildcard $(foreach stage,final 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
+newest_db = $(if $(call level_dbs,$(1)),$$(ls -t $(call level_dbs,$(1)) | head -1))
+
+.PHONY: own-views own-views-placed flat-timing port-table clock-tree tm2-spacing ir-sum scan-shift reset-x own-checks own-checks-bad
+
+# Views are rewritten when the level's newest database is newer. The databases are no
+# prerequisites, so that a check never starts the flow.
+define views
+	@db=$(call newest_db,$(1)); \
+	if [ -z "$$db" ]; then echo "no database of $(1) under $(BUILD)/$(1)"; exit 1; fi; \
+	if [ ! -f $(2)/$(1).stage ] || [ $$db -nt $(2)/$(1).stage ] || [ scripts/level_views.tcl -nt $(2)/$(1).stage ]; then \
+		mkdir -p $(OWN)/logs; \
+		LEVEL=$(1) VIEWS=$(2) DATABASE=$$db openroad -exit -no_init -log $(OWN)/logs/$(notdir $(2))_$(1).log scripts/level_views.tcl > /dev/null \
+			|| { tail -20 $(OWN)/logs/$(notdir $(2))_$(1).log; exit 1; }; \
+	fi
+endef
+
+own-views:
+	$(call views,column,$(OWN_VIEWS))
+	$(call views,array,$(OWN_VIEWS))
+
+# flat timing of both levels in every mode and corner, each in a session of its own
+flat-timing: own-views
+	@mkdir -p $(OWN)/logs
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+		log=$(OWN)/logs/flat_$${mode}_$$corner.log; \
+		CORNER=$$corner MODE=$$mode sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+		grep -E "^(note|flat|FAIL|PASS)" $$log || tail -5 $$log; \
+	done; done; exit $$failed
+
+port-table: own-views
+	@mkdir -p $(OWN)/logs
+	@status=0; CORNER=slow MODE=func sta -no_init -exit scripts/port_table.tcl > $(OWN)/logs/port_table.log 2>&1 || status=1; \
+		grep -E "^(note|mean|table|FAIL|PASS)" $(OWN)/logs/port_table.log || tail -5 $(OWN)/logs/port_table.log; exit $$status
+
+clock-tree: own-views
+	@mkdir -p $(OWN)/logs
+	@failed=0; for corner in slow fast; do \
+		log=$(OWN)/logs/clock_tree_$$corner.log; \
+		CORNER=$$corner MODE=func sta -no_init -exit scripts/clock_tree.tcl > $$log 2>&1 || failed=1; \
+		grep -E "^(note|core_clk|FAIL|PASS|pass)" $$log || tail -5 $$log; \
+	done; exit $$failed
+
+tm2-spacing:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(ARRAY)/final.gds
+
+ir-sum:
+	$(PYTHON_EXE) scripts/ir_sum.py $(BUILD)/signoff
+
+# scan shift on the final netlists once they exist, else on the newest databases
+SCAN_COLUMN = $(if $(wildcard $(COLUMN)/final.v),$(COLUMN)/final.v,$(OWN_VIEWS)/column.v)
+SCAN_ARRAY = $(if $(wildcard $(ARRAY)/final.v),$(ARRAY)/final.v,$(OWN_VIEWS)/array.v)
+
+scan-shift: own-views
+	@failed=0; \
+	python3 tests/scan/scan_shift.py --top cgra_column --work $(OWN)/scan_column $(SCAN_COLUMN) || failed=1; \
+	python3 tests/scan/scan_shift.py --top cgra_array --work $(OWN)/scan_array $(SCAN_ARRAY) $(SCAN_COLUMN) || failed=1; \
+	exit $$failed
+
+# four-state reset on the RTL, and on the synthesized netlists where they exist
+RESET_RTL := rtl/cgra_pkg.sv $(filter-out rtl/cgra_pkg.sv,$(RTL))
+
+reset-x:
+	tests/reset/run.sh $(OWN)/reset_rtl $(RESET_RTL)
+	@if [ -f $(ARRAY)/1_synth.v ] && [ -f $(COLUMN)/1_synth.v ]; then \
+		tests/reset/run.sh $(OWN)/reset_netlist rtl/cgra_pkg.sv $(ARRAY)/1_synth.v $(COLUMN)/1_synth.v; \
+	else \
+		echo "note: no synthesized netlists, so the reset ran on the RTL alone"; \
+	fi
+
+own-checks: flat-timing port-table clock-tree tm2-spacing ir-sum scan-shift reset-x
+
+# Each check must refuse a bad input: no SDC, a column without parasitics, budgets that
+# no column meets, a design without a clock tree, wide TopMetal2 lines 3 um apart, drops
+# over the rail budget, a chain that does not shift and an output that reset leaves unknown.
+define refuse
+	@if $(3) > $(OWN)/bad/$(1).log 2>&1; then \
+		echo "$(1) passed a bad input"; exit 1; \
+	elif line=$$(grep -E -m1 "$(2)" $(OWN)/bad/$(1).log); then \
+		echo "$(1) refused its bad input: $$line"; \
+	else \
+		echo "$(1) failed for another reason than its bad input"; tail -5 $(OWN)/bad/$(1).log; exit 1; \
+	fi
+endef
+
+# placed views, which have no clock tree
+own-views-placed: newest_db = $(wildcard $(BUILD)/$(1)/3_place.odb)
+own-views-placed:
+	$(call views,column,$(OWN)/views_placed)
+	$(call views,array,$(OWN)/views_placed)
+
+own-checks-bad: own-views own-views-placed
+	@mkdir -p $(OWN)/bad
+	$(call refuse,flat-timing-sdc,missing constraints/array_none.sdc,CORNER=slow MODE=none sta -no_init -exit scripts/flat_timing.tcl)
+	$(call refuse,flat-timing-spef,loaded nets have no parasitics,CORNER=slow MODE=func COLUMN_SPEF=tests/cases/flat_empty.spef \
+		REPORTS=$(OWN)/bad sta -no_init -exit scripts/flat_timing.tcl)
+	$(call refuse,port-table,rows outside the budget,CORNER=slow MODE=func COLUMN_SDC=tests/cases/column_tight.sdc \
+		TABLE=$(OWN)/bad/port_table.rst sta -no_init -exit scripts/port_table.tcl)
+	$(call refuse,clock-tree,no clock tree to measure,CORNER=slow MODE=func VIEWS=$(OWN)/views_placed sta -no_init -exit scripts/clock_tree.tcl)
+	@$(PYTHON_EXE) tests/cases/tm2_close.py $(OWN)/bad/tm2_close.gds
+	$(call refuse,tm2-spacing,runs closer than,$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN)/bad/tm2_close.gds)
+	$(call refuse,ir-sum,summed static drop over,$(PYTHON_EXE) scripts/ir_sum.py tests/cases/ir_over)
+	@python3 tests/scan/scan_shift.py --top scan_case --work $(OWN)/bad/scan_whole tests/cases/scan_chain.v > $(OWN)/bad/scan-whole.log 2>&1 \
+		|| { echo "scan-shift refused the whole chains that its bad input breaks"; tail -5 $(OWN)/bad/scan-whole.log; exit 1; }
+	$(call refuse,scan-shift,wrong bits,python3 tests/scan/scan_shift.py --top scan_case --work $(OWN)/bad/scan tests/cases/scan_broken.v)
+	$(call refuse,reset-x,unknown control output,tests/reset/run.sh $(OWN)/bad/reset rtl/cgra_pkg.sv tests/cases/reset_x_array.sv)

@@ -30,9 +30,16 @@ set_output_delay {*}$outside -min 0.0 $lane_outputs
 
 # A forwarded lane is timed with both port delays kept in the path-delay check,
 # so its bound is the input delay plus the 1.4 ns feedthrough plus the output delay.
-set_max_delay 13.4 -from [get_ports {win_w_in[*]}] -to [get_ports {win_e_out[*]}]
+# The check also adds the clock arrival at the input delay's reference pin, but not the one of
+# the output delay, so on a built tree the bound carries that arrival too (the latest of the
+# corners loaded, none before the tree).
+set lane_arrival 0.0
+if {[lsearch -exact $outside -reference_pin] >= 0} {
+    set lane_arrival [get_property [lindex $outside end] arrival_max_rise]
+}
+set_max_delay [expr {13.4 + $lane_arrival}] -from [get_ports {win_w_in[*]}] -to [get_ports {win_e_out[*]}]
 # the same sum for the westbound feedthrough
-set_max_delay 13.4 -from [get_ports {win_e_in[*]}] -to [get_ports {win_w_out[*]}]
+set_max_delay [expr {13.4 + $lane_arrival}] -from [get_ports {win_e_in[*]}] -to [get_ports {win_w_out[*]}]
 
 # south edge, registered on both sides, half of the usable period each
 set south_inputs [get_ports {core_rst_n xb_rvalid xb_rdata[*] ctx_wvalid ctx_waddr[*] ctx_wdata[*] ctx_switch ctx_switch_id[*] ctl_run}]

@@ -181,3 +181,25 @@ specification. Runs are testbench runs selected with ``+test=NAME``.
      - The access is never replayed. It is acknowledged once with
        ``reg_rdata`` = 0 after the core reset ends.
      - reset_core
+
+Status of the covering runs
+---------------------------
+
+The testbench runs named in the table (workload, window, context, dpu,
+backpressure, regport, reset_core, reset_reg, reset_both and sequencer) pass
+on the RTL and, in the column's full signoff run, on its netlists. The
+workload gives 16 MACs, 1.0 samples in and 1.0 samples out per cycle. The
+context run does not force a held write on a known cycle from the ports, so
+the one-cycle hold of R10 and R12 is specified but not seen to act.
+
+The floorplan check passes pin sides, macro places and utilization (column
+52.2%, array 50% after the outline was recomputed). The scan shift simulation
+passes the 0011 pattern through all eight column chains and through the
+array's eight core chains and its ``reg_clk`` chain on the stitched netlists.
+The column placement report shows the feedthrough with -0.015 ns of slack
+against its bound.
+
+Flat timing, the per-port budget table and the clock tree over both levels
+have been run only on placement-estimated parasitics, and they fail (see the
+pending list). The rebudget after the first flat extracted run has not been
+made, so R1, R13 and S4 remain open.

@@ -5,17 +5,20 @@ source flow/$::env(LEVEL)/setup.tcl
 set view $::env(VIEW)
 read_kit_lefs
 if {$view eq "lef"} {
-    read_db $build/3_place.odb
+    read_db $build/final.odb
     write_abstract_lef -bloat_occupied_layers $build/$design.lef
     exit
 }
 
 # One corner a session, because with several loaded the fast view takes the slow clock-to-output.
 read_corners [list $view]
-read_db $build/3_place.odb
+read_db $build/final.odb
+define_process_corner -ext_model_index 0 $kit_platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+set_propagated_clock [all_clocks]
 set ::ideal_drive 1
+set ::clock_tree_built 1
 read_constraints $sdc_files
-set_kit_parasitics
-estimate_parasitics -placement
+report_clock_tree core_clk $view
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view -library_name ${design}_$view -cell_name $design $build/${design}_$view.lib

@@ -26,12 +26,24 @@ switch $step {
             lappend options -timing_driven
         }
         global_placement {*}$options
+
+        # scan chains by placement
+        source flow/scan.tcl
     }
     resize {
+        # The scan enable is left free from here on, so that repair buffers its tree
+        # and later steps repair hold on the shift paths.
+        unset_case_analysis [get_ports scan_en]
+
+        # Synthesis leaves one tie cell of each kind for the whole block, whose nets reach every
+        # register without a reset and every SRAM test pin: each load gets a tie cell beside it.
+        repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+        repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
         estimate_parasitics -placement
         repair_design
     }
     timing {
+        unset_case_analysis [get_ports scan_en]
         estimate_parasitics -placement
         repair_timing -setup -repair_tns 100
     }

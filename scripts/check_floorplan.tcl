@@ -9,6 +9,7 @@ array set targets {
     array {utilization 0.50 top_layer TopMetal1 supply_layer TopMetal2}
 }
 array set target $targets($::env(LEVEL))
+set scan_length_limit 1400
 
 read_kit_lefs $extra_lefs
 read_db $::env(DATABASE)
@@ -280,25 +281,165 @@ item [verdict [expr {$supply_layers eq [list $target(supply_layer)]}]] "supply p
 # scan
 set plain {}
 set scan 0
-set stitched 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
         incr scan
-        set input [$inst findITerm SCD]
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-            incr stitched
-        }
     } elseif {[string match sg13g2_df* $master]} {
         lappend plain [$inst getName]
     }
 }
 item [verdict [expr {$scan && ![llength $plain]}]] "scan flops" "$scan scan flops, [llength $plain] plain [lrange $plain 0 3]"
-if {$stitched} {
-    puts "OPEN chains: $stitched of $scan scan inputs connected, chain lengths not traced yet"
-} else {
-    puts "OPEN chains: not stitched yet, so not judged"
+
+# chains, traced from each scan input through buffers to the next scan flop and on to the chain's end
+proc through_buffers {net} {
+    set ends {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend ends {*}[through_buffers $output]
+            }
+        } elseif {[string match sg13g2_sdf* $cell] && $pin eq "SCD"} {
+            lappend ends [list flop $inst]
+        } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+            lappend ends [list pin "[$inst getName]/$pin"]
+        } elseif {[string match sg13g2_and2_* $cell]} {
+            set output [[$inst findITerm X] getNet]
+            foreach bterm [$output getBTerms] {
+                if {[$bterm getName] in $::scan_gated_outputs} {
+                    lappend ends [list gated [$bterm getName]]
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$bterm getName] in $::chain_ends} {
+            lappend ends [list port [$bterm getName]]
+        }
+    }
+    return $ends
 }
+
+# the port behind a net, back through buffers, inverters and clock gates
+proc root_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set next "NULL"
+        foreach pin {A CLK} {
+            set input [[$driver getInst] findITerm $pin]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc first_stage {inst} {
+    foreach pattern $::synchronizer_first_stages {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set column_lengths {}
+if {$::env(LEVEL) eq "array" && [file exists $build_root/column/scan_chains.rpt]} {
+    set handle [open $build_root/column/scan_chains.rpt]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        lappend column_lengths [lindex $line 4]
+    }
+    close $handle
+}
+
+set chain_ends {}
+foreach {clock count from to} $scan_chains {
+    for {set index 0} {$index < $count} {incr index} {
+        lappend chain_ends [string map [list %i $index] $to]
+    }
+}
+
+set expected 0
+set traced 0
+set chain_index 0
+set lengths {}
+set faults {}
+foreach {clock count from to} $scan_chains {
+    incr expected $count
+    for {set index 0} {$index < $count} {incr index} {
+        set source [string map [list %i $index] $from]
+        set sink [string map [list %i $index] $to]
+        set net [[$block findBTerm $source] getNet]
+        set length 0
+        set domains {}
+        set enables {}
+        set last ""
+        set end ""
+        while {$net ne "NULL"} {
+            set ends [through_buffers $net]
+            set flops [lsearch -all -inline -index 0 $ends flop]
+            set others [lsearch -all -inline -not -index 0 $ends flop]
+            if {[llength $flops] + [llength $others] != 1} {
+                lappend faults "chain $chain_index forks or stops after $length flops"
+                break
+            }
+            if {[llength $others]} {
+                set end [lindex $others 0 1]
+                break
+            }
+            set last [lindex $flops 0 1]
+            incr length
+            lappend domains [root_port [[$last findITerm CLK] getNet]]
+            lappend enables [root_port [[$last findITerm SCE] getNet]]
+            set net [[$last findITerm Q] getNet]
+        }
+        set domains [lsort -unique $domains]
+        set enables [lsort -unique $enables]
+        if {$end ne $sink} {
+            lappend faults "chain $chain_index ends at {$end}, not $sink"
+        }
+        if {$domains ne [list $clock]} {
+            lappend faults "chain $chain_index clocked by {$domains}"
+        }
+        if {$enables ne {scan_en}} {
+            lappend faults "chain $chain_index enabled by {$enables}"
+        }
+        if {$last ne "" && [first_stage $last]} {
+            lappend faults "chain $chain_index ends on the synchronizer stage [$last getName]"
+        }
+        # core chains of the array run on through chain i of every column
+        set through $length
+        if {[string match */scan_in* $sink] && [llength $column_lengths] > $index} {
+            set through [expr {$length + 4 * [lindex $column_lengths $index]}]
+        } elseif {$::env(LEVEL) eq "column"} {
+            set through [expr {4 * $length}]
+        }
+        puts [format "chain %d: %s, %d flops from %s to %s, %d through the array" $chain_index $clock $length $source $end $through]
+        lappend lengths $through
+        incr traced $length
+        incr chain_index
+    }
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+item [verdict [expr {![llength $faults]}]] chains \
+    "$chain_index chains (expected $expected), one clock and scan_en each [lrange $faults 0 3]"
+item [verdict [expr {$traced == $scan}]] "chain coverage" "$traced of $scan scan flops on a chain"
+item [verdict [expr {$longest <= $scan_length_limit}]] "chain length" \
+    "longest $longest flops through the four columns (at most $scan_length_limit)"
 
 if {$failures} {
     puts "check_floorplan: $failures failures"

@@ -3,12 +3,12 @@ source flow/lib/reports.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count 4
 
-# newest database of the level
+# the level's most recent database, since a stage that is being rebuilt leaves older ones behind
 set database ""
-foreach stage {final 5_route 4_cts 3_place} {
-    if {[file exists $build/$stage.odb]} {
-        set database $build/$stage.odb
-        break
+foreach stage {final 5_2_route 5_1_grt 4_cts 3_place} {
+    set file $build/$stage.odb
+    if {[file exists $file] && ($database eq "" || [file mtime $file] > [file mtime $database])} {
+        set database $file
     }
 }
 if {[info exists ::env(DATABASE)]} {
@@ -25,14 +25,19 @@ read_corners $corners $extra_libs
 read_db $database
 set_kit_parasitics
 
+# The estimate names a net's inner nodes NET:N, which the SPEF reader takes for pins of an
+# instance of the same name, so nets that share a name with an instance are renamed first.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+
 write_verilog $out/$::env(LEVEL).v
 
-# The estimate has one RC set, so the slow and fast files differ only in name.
+# One file per corner (LEVEL_CORNER.spef), from the single RC set of the platform.
 estimate_parasitics -placement -spef_file $out/$::env(LEVEL).spef
-foreach corner $corners {
-    file copy -force $out/$::env(LEVEL).spef $out/$::env(LEVEL)_$corner.spef
-}
-file delete $out/$::env(LEVEL).spef
 
 set stage [file rootname [file tail $database]]
 set file [open $out/$::env(LEVEL).stage w]

@@ -11,22 +11,222 @@ set_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# The columns' own latency, midway between their earliest and latest registers, from the slow view.
+proc column_latency {lib} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set times {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set start [string first "timing_type : $type;" $text]
+        regexp -start $start {values\("([-0-9.]+)"\)} $text -> time
+        lappend times $time
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+set column_internal [column_latency [lindex [dict get $extra_libs slow] 0]]
+puts [format "clock: column internal latency %.3f ns at slow" $column_internal]
+
+# The tied lane inputs of the end columns face margins without rows, so the tie cells that
+# placement gave each of them stand far off and their nets cross the columns. Every tied pin of a
+# column shares the first tie cell of its kind instead.
+set block [ord::get_db_block]
+set merged 0
+foreach column [macros_of $column_master] {
+    set keepers {}
+    foreach iterm [$column getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        set tie [[$net getFirstOutput] getInst]
+        set cell [[$tie getMaster] getName]
+        if {$cell ni {sg13g2_tielo sg13g2_tiehi}} continue
+        if {![dict exists $keepers $cell]} {
+            dict set keepers $cell $net
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [dict get $keepers $cell]
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+        incr merged
+    }
+}
+puts "clock: $merged tied column pins moved to shared tie cells"
+
+# trunk to the columns
+# The tree builder spread the four column pins over nearly 4 ns, so the columns get an H-shaped
+# trunk of their own: the port to the middle of the row, two equal arms to the midpoints between
+# column pairs, and four equal arms to the pins. Buffers stand at most a spacing apart.
+set port_net [[$block findBTerm core_clk] getNet]
+set loads [$port_net getITerms]
+set trunk_index 0
+
+proc trunk_buffer {x y input} {
+    global block trunk_index clock_trunk_cell
+    set name clock_trunk_$trunk_index
+    incr trunk_index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_cell] $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    # a net named like its buffer stops the netlist readers of the sign-off flow
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+# buffers along the upright leg first and then the level one, the last at the end point
+proc trunk_arm {from to input} {
+    global clock_trunk_spacing
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+    set stages [expr {max(1, int(ceil($length / $clock_trunk_spacing)))}]
+    set net $input
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set along [expr {$length * $stage / $stages}]
+        if {$along <= abs($y1 - $y0)} {
+            set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+        } else {
+            set rest [expr {$along - abs($y1 - $y0)}]
+            set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+        }
+        set net [trunk_buffer {*}$point $net]
+    }
+    return $net
+}
+
+set columns [macros_of $column_master]
+set pins {}
+foreach column $columns {
+    set box [[$column findITerm core_clk] getBBox]
+    lappend pins [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [$box yMin]]]
+}
+set spine_y [expr {[lindex $pins 0 1] - $clock_trunk_drop}]
+set left_x [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2}]
+set right_x [expr {([lindex $pins 2 0] + [lindex $pins 3 0]) / 2}]
+set middle_x [expr {($left_x + $right_x) / 2}]
+set port_box [[$block findBTerm core_clk] getBBox]
+set port [list [to_um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] [expr {[to_um [$port_box yMax]] + 10.0}]]
+
+set middle [trunk_arm $port [list $middle_x $spine_y] $port_net]
+set arms {}
+foreach side_x [list $left_x $right_x] {
+    lappend arms [trunk_arm [list $middle_x $spine_y] [list $side_x $spine_y] $middle]
+}
+set index 0
+foreach column $columns pin $pins {
+    set arm [lindex $arms [expr {$index / 2}]]
+    set side_x [expr {$index < 2 ? $left_x : $right_x}]
+    set leaf [trunk_arm [list $side_x $spine_y] [list [lindex $pin 0] $spine_y] $arm]
+    set iterm [$column findITerm core_clk]
+    $iterm disconnect
+    $iterm connect $leaf
+    incr index
+}
+puts "clock: column trunk of $trunk_index buffers, spine at $spine_y um"
+
+# The array's registers and SRAMs hang on a root buffer of their own beside the port,
+# which the delay that matches them to the columns goes ahead of.
+set registers_net [trunk_buffer {*}$port $port_net]
+$registers_net rename core_clk_registers
+foreach iterm $loads {
+    if {[[$iterm getInst] getMaster] eq [[lindex $columns 0] getMaster]} continue
+    $iterm disconnect
+    $iterm connect $registers_net
+}
+set_dont_touch [get_nets clock_trunk_*]
+
 # The Liberty fanout limit of 8 binds the tree as well, so leaves are clustered by eight.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -clk_nets {core_clk_registers reg_clk} \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 150
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # The port budgets count from the mean register arrival, so the SDC is read again on the built tree.
 set ::clock_tree_built 1
 read_constraints $sdc_files
-estimate_parasitics -placement
-repair_clock_nets
+# The scan enable is left free here, so that hold is repaired on the shift paths as well.
+unset_case_analysis [get_ports scan_en]
+
+# late arrivals are the slow corner's and early ones the fast corner's
+proc report_column_pins {corner} {
+    set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set times {}
+    foreach column [macros_of $::column_master] {
+        lappend times [get_property [get_pins [$column getName]/core_clk] $property]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "clock: column pins at %s {%s} ns, spread %.3f ns" $corner [join [lmap time $times {format %.3f $time}]] $spread]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set pin_mean [report_column_pins slow]
+set target [expr {$pin_mean + $column_internal}]
+lassign [report_clock_tree core_clk slow] earliest latest mean
+
+# delay ahead of the register root, a buffer at a time, up to the columns' mean latency
+set root_buffer [$block findInst clock_trunk_[expr {$trunk_index - 1}]]
+lassign [$root_buffer getLocation] x y
+set delays 0
+while {$mean < $target - $clock_delay_tolerance && $delays < 60} {
+    insert_buffer -buffer_cell $clock_trunk_cell -load_pins [get_pins [$root_buffer getName]/A] \
+        -location [list [to_um $x] [to_um $y]] -buffer_name clock_match_$delays -net_name clock_match_$delays
+    set root_buffer [[[[$root_buffer findITerm A] getNet] getFirstOutput] getInst]
+    incr delays
+    estimate_parasitics -placement
+    lassign [report_clock_tree core_clk slow] earliest latest mean
+}
+puts [format "clock: %d delay buffers, registers at %.3f ns against the columns' %.3f ns" $delays $mean $target]
+report_clock_tree reg_clk slow
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# The column abstract carries no antenna values, so every net into a column's south edge gets a
+# diode beside the pin, and every gate that a column drives gets one beside its input.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach column $columns {
+    set column_y [to_um [[$column getBBox] yMin]]
+    foreach iterm [$column getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        if {[to_um [$box yMin]] > $column_y + 1.0} continue
+        set places {}
+        if {[$iterm isInputSignal]} {
+            lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [um [expr {$column_y - $macro_halo - 4.0}]]]
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lappend places [[$load getInst] getLocation]
+                }
+            }
+        }
+        foreach place $places {
+            set inst [odb::dbInst_create [ord::get_db_block] $diode column_diode_$diodes]
+            $inst setLocation {*}$place
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            incr diodes
+        }
+    }
+}
+puts "clock: $diodes diodes at the column edges"
+global_connect
 detailed_placement
 check_placement
+global_connect
 
 estimate_parasitics -placement
 report_stage 4_cts
+report_column_pins slow
+report_column_pins fast
+report_clock_tree core_clk slow
+report_clock_tree core_clk fast
+report_clock_tree reg_clk slow
 write_db $build/4_cts.odb

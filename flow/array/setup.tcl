@@ -30,6 +30,19 @@ set edge_layers {Metal3 Metal5}
 set so_pin_pitch 2.52
 set south_layers {Metal2 Metal4}
 
+# scan: clock, chain count, first and last pin of each chain
+# The core chains end at the first column, which threads them through all four to scan_out.
+set scan_chains {
+    core_clk 8 scan_in[%i] u_column_0/scan_in[%i]
+    reg_clk 1 scan_in[8] scan_out[8]
+}
+set scan_gated_outputs {scan_out[8]}
+# A synchronizer's first stage is followed in its chain by its own second stage, so that no chain
+# ends on it and it drives nothing else.
+set synchronizer_first_stages {*.first_stage* *.stage\[0\]*}
+set scan_axis x
+set scan_strip 20.0
+
 # power grid
 # Straps stay under 5 um wide, so the wide-line spacing of TM2.bR never applies to them.
 set strap_width 4.0
@@ -44,7 +57,17 @@ set sram_strap_pitch 20.0
 set place_density 0.55
 set timing_driven 1
 
+# clock tree
+set clock_buffer_distance 150
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_spacing 250.0
+set clock_trunk_drop 25.0
+set clock_delay_tolerance 0.05
+
 # routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set detail_route_iterations 30
+set tree_clocks {core_clk reg_clk}
 set signal_layers Metal2-TopMetal1
 
 # floorplan targets

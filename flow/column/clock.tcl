@@ -12,21 +12,70 @@ set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # The Liberty fanout limit of 8 binds the tree as well, so leaves are clustered by eight.
+# The tree gets no wider rule, because repair after the tree has stopped on it (ODB-0445).
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 150
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# The port budgets count from the mean register arrival, so the SDC is read again on the built tree.
-set ::clock_tree_built 1
-read_constraints $sdc_files
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+report_clock_tree core_clk slow
+
+# The registers of each early leaf get a buffer of their own, a round at a time, until every
+# leaf's mean arrival is within the window below the latest, because the tree builder leaves
+# gated and far branches apart by up to 0.4 ns.
+proc leaf_arrivals {clock corner} {
+    set leaves {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend leaves [$net getName] [list [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners $corner]]]
+    }
+    return $leaves
+}
+proc mean_of {members} {
+    set times [lmap member $members {lindex $member 1}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set leaves [leaf_arrivals core_clk slow]
+set latest [tcl::mathfunc::max {*}[lmap {net members} $leaves {mean_of $members}]]
+set added 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    set early 0
+    dict for {net members} $leaves {
+        if {[mean_of $members] >= $latest - $clock_balance_window} continue
+        set pins [get_pins [lmap member $members {lindex $member 0}]]
+        set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -buffer_cell $clock_balance_cell -load_pins $pins \
+            -location [list [to_um $x] [to_um $y]] -buffer_name clock_delay_${round}_$early -net_name clock_delay_${round}_$early
+        incr early
+    }
+    incr added $early
+    if {!$early} break
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals core_clk slow]
+}
+puts [format "clock: %d balance buffers, leaves within %.2f ns below %.3f ns" $added $clock_balance_window $latest]
+estimate_parasitics -placement
+report_clock_tree core_clk slow
+
+# The port budgets count from the mean register arrival, so the SDC is read again on the
+# built and balanced tree, with its wires estimated.
+set ::clock_tree_built 1
+read_constraints $sdc_files
+# The scan enable is left free here, so that hold is repaired on the shift paths as well.
+unset_case_analysis [get_ports scan_en]
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
+global_connect
 
 estimate_parasitics -placement
 report_stage 4_cts
+report_clock_tree core_clk slow
+report_clock_tree core_clk fast
 write_db $build/4_cts.odb

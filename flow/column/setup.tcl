@@ -19,6 +19,13 @@ set south_pin_limit 290.0
 set lane_layer Metal3
 set south_layers {Metal2 Metal4}
 
+# scan: clock, chain count, first and last pin of each chain
+set scan_chains {core_clk 8 scan_in[%i] scan_out[%i]}
+set scan_gated_outputs {}
+set synchronizer_first_stages {}
+set scan_axis y
+set scan_strip 20.0
+
 # power grid
 set strap_width 4.0
 set strap_pitch 60.0
@@ -29,7 +36,16 @@ set sram_strap_pitch 20.0
 set place_density 0.62
 set timing_driven 1
 
+# clock tree
+set clock_buffer_distance 150
+set clock_balance_window 0.08
+set clock_balance_rounds 6
+set clock_balance_cell sg13g2_buf_4
+
 # routing
+set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.05}
+set detail_route_iterations 30
+set tree_clocks {core_clk}
 set signal_layers Metal2-Metal5
 
 # views

@@ -133,3 +133,20 @@ proc check_supplies {legal} {
     }
     return $misses
 }
+
+# Insertion delay and skew over the registers of one clock at one corner, macros apart.
+proc report_clock_tree {clock corner} {
+    set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+    set times {}
+    dict for {pin corners} $registers {
+        if {[dict exists $corners $corner]} {
+            lappend times [sta::time_sta_ui [dict get $corners $corner]]
+        }
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock %s at %s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+        $clock $corner [llength $times] $earliest $latest $mean [expr {$latest - $earliest}]]
+    return [list $earliest $latest $mean]
+}

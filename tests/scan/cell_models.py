@@ -13,10 +13,14 @@ with open(source) as stream:
 text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
 
 
+# Flip-flop outputs change 0.1 ns after the clock, because the clock tree has no delay
+# here and a flop behind more buffers would otherwise take its neighbour's new value.
 def assign_delayed(match):
     body = match[0]
     names = sorted(set(re.findall(r"\bdelayed_(\w+)", body)))
     assigns = "".join(f"\tassign delayed_{name} = {name};\n" for name in names)
+    if "ihp_dff" in body:
+        body = re.sub(r"^(\s*)(buf|not) \((Q|Q_N), ", r"\1\2 #(0.1) (\3, ", body, flags=re.M)
     return body.replace("endmodule", assigns + "endmodule")
 
 

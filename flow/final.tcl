@@ -1,0 +1,28 @@
+source flow/lib/kit.tcl
+source flow/lib/reports.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count 8
+
+read_kit_lefs $extra_lefs
+read_corners $corners $extra_libs
+read_db $build/$::env(SOURCE).odb
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+define_process_corner -ext_model_index 0 $kit_platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints $sdc_files
+# the SDC sets the port loads, which are timed only once the parasitics are read again
+read_spef $build/final.spef
+report_stage 6_final
+foreach {clock} $tree_clocks {
+    report_clock_tree $clock slow
+    report_clock_tree $clock fast
+}
