@@ -12,7 +12,7 @@ PERIOD_NS := 8.70
 
 export BUILD_ROOT := $(BUILD)
 
-.PHONY: all ci ci-signoff ci-early synth-column floorplan-column place-column cts-column route-column final-column \
+.PHONY: all signoff ci ci-signoff ci-early synth-column floorplan-column place-column cts-column route-column final-column \
 	views-column abstract-column cts-array route-array final-array layout \
 	synth-array floorplan-array place-array ci-flow check-floorplan check-floorplan-array check-floorplan-bad clean FORCE
 
@@ -248,6 +248,15 @@ ci-signoff:
 ci-early: $(COLUMN)/3_1_global.odb $(ARRAY)/1_synth.v
 	signoff run signoff/column.toml -j $(SIGNOFF_CORES) --early $(COLUMN)/3_1_global.odb --out $(BUILD)/signoff/ci_column_early
 	signoff run signoff/array.toml -j $(SIGNOFF_CORES) --early $(ARRAY)/1_synth.v --out $(BUILD)/signoff/ci_array_early
+
+# full sign-off of both levels from the layout, then the project's own checks;
+# every part runs, and the target fails at the end if any part failed
+signoff: layout views-column
+	@status=0; \
+	signoff run signoff/column.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/array.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # the test command
 ci: ci-signoff ci-flow check-floorplan-bad ci-early

@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is a run that decided something. WNS, TNS and hold are at the slow
+(setup) and fast (hold) corners, in ns. Area is the standard-cell area in
+um2. A dash means the figure does not apply at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis
+     - column
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 271,283
+     - first_synthesis
+   * - First synthesis
+     - array
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 143,021
+     - first_synthesis
+   * - Trial placement
+     - column
+     - detailed placement
+     - -0.015
+     - -0.03
+     - -0.237
+     - -
+     - -
+     - 333,856
+     - column_placement
+   * - Trial placement, plan's band
+     - array
+     - detailed placement
+     - +0.521
+     - 0
+     - -0.209
+     - -
+     - -
+     - -
+     - array_placement
+   * - Mutants, ten runs
+     - both
+     - testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants
+   * - First pass to GDS
+     - column
+     - final
+     - -0.010
+     - -0.02
+     - +0.005
+     - 0
+     - 0
+     - 387,583
+     - layout_first_pass
+   * - First pass to GDS
+     - array
+     - final
+     - -0.589
+     - -4.01
+     - -0.066
+     - 0
+     - 0
+     - 227,381
+     - layout_first_pass
+   * - First full signoff
+     - column
+     - signoff
+     - -0.451
+     - -
+     - +0.004
+     - 0
+     - 0
+     - 382,840
+     - column_signoff_1

@@ -9,35 +9,44 @@ context memory and two operand banks) is placed four times above the array
 top (`cgra_array`: sequencer, sample buffers, crossbar, streams and register
 port), with 15 SRAM macros in all.
 
-![Array placement](doc/array_layout.png)
+![Array layout](doc/array_layout.png)
 
-The picture shows the array at placement: the four column abstracts at the
-north, the sample buffers and the program memory along the south edge, and
-the keep-out at the southeast corner.
+The picture shows the routed array (made by `scripts/layout_picture.py` from
+`build/array/final.gds`): the four columns at the north, each with its context
+memory at the top and its operand bank pair at the southeast, the sample
+buffers and the program memory along the south edge, and the keep-out at the
+southeast corner.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. The clock trees, routing and the full `signoff` runs are not done yet,
-and every open item stands in `signoff/pending`.
+**Status: not signed off.** Both levels are synthesized, placed, given scan
+chains and clock trees, and routed to GDS at full size. The column has had one
+full `signoff` run (24 checks pass, DRC and LVS among them; antenna, slack,
+clock slew and electrical fail). The array's full run and the rebudget after
+the first flat extracted run have not been made. Every open item stands in
+`signoff/pending` with its figure. RTL freeze has not been declared.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload, `signoff --only bench` |
+| Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run) |
 | DPU cells per column | 4 (3 to 5 accepted) | 4 | first synthesis |
-| Column cells | about 16,500 | 20,880 at synthesis | first synthesis |
-| Array top cells (own) | about 14,000 | 7,433 at synthesis | first synthesis |
-| Column utilization | 52% | 52.2% (720 x 1,580 um) | column placement |
-| Array top utilization | 50% | see the array placement record | array placement |
-| Column placed WNS, slow corner | within 5% of the period (-0.43 ns) | -0.015 ns | column placement |
-| Array placed WNS, slow corner | within 5% of the period (-0.43 ns) | +0.52 ns | array placement |
-| Setup and hold, both modes, extracted | met at slow and fast | not run yet | |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | not run yet | |
-| Static IR drop | 3% per rail (1.5% each level) | not run yet | |
+| Column cells | about 16,500 | 20,880 at synthesis, 28,086 routed | first synthesis, first pass to GDS |
+| Array top cells (own) | about 14,000 | 7,433 at synthesis, 12,368 routed | first synthesis, first pass to GDS |
+| Column utilization | 52% | 52.2% (720 x 1,580 um) | floorplan check |
+| Array top utilization | 50% | 49.6% (die 2,980 x 1,998 um) | floorplan check |
+| Die aspect | about 1.3:1 | 1.49:1 (open) | floorplan check |
 | Channels between columns | at most 20 um | 20 um | floorplan check |
+| Setup, slow, extracted | met | column -0.451 ns (signoff), array -0.589 ns (flow) | column signoff run, first pass to GDS |
+| Hold, fast, extracted | met | column +0.004 ns (signoff), array -0.066 ns (flow) | column signoff run, first pass to GDS |
+| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 1.99 to 2.36 ns, 0.365 ns of skew (open) | first pass to GDS |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | not measured flat yet | |
+| Column clock pin spread | at most 0.1 ns | 0.010 ns | first pass to GDS |
+| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.05%, array not run | column signoff run |
+| Coverage | 90% of lines and branches | 98.7% and 98.1% | column signoff run |
+| Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 29 and 14 | mutants |
+| DRC and LVS | clean | column clean, array not run | column signoff run |
 
-The figures come from the runs recorded in `runs/`, on the commit that adds
-them.
+The run records are in `runs/`, each with the commit that adds it.
 
 ## Tools
 
@@ -58,9 +67,17 @@ column flow through global placement with its constraint and layout checks,
 the floorplan check (and its run on a wrong setting, which must fail), and
 `signoff run --early` on the placed column and the synthesized array.
 
-Other targets: `make place-column`, `make abstract-column`, `make place-array`.
-Each stage saves a database under `build/` and reruns only when the content
-of one of its inputs changes.
+`make layout` takes both levels to GDS, and `make views-column` writes the
+column's abstract and its Liberty at slow, typical and fast. `make own-checks`
+runs the project's own checks (flat timing, the per-port table, the clock tree
+over both levels, TopMetal2 spacing, the summed IR drop, the scan shift and
+the four-state reset simulations), and `make own-checks-bad` shows each of
+them failing on a bad input. Each stage saves a database under `build/` and
+reruns only when the content of one of its inputs changes.
+
+Where the project's own scripts stand in for a target that `signoff` does not
+measure, their results are listed in `signoff/pending` under keys without a
+colon.
 
 ## Contents
 
