@@ -678,6 +678,11 @@ traffic resumes in the same order when ``so_ready`` returns.
 Floorplan and clocking
 ----------------------
 
+The positions and heights in this section are those of the first estimate.
+The outlines as built follow from the first synthesis and are given under
+Recomputed from the first synthesis, and the order of the parts from south to
+north is unchanged.
+
 Column floorplan
 ~~~~~~~~~~~~~~~~
 

@@ -81,7 +81,9 @@ What failed:
 - 28 column nets and 2 array nets still break antenna rules after routing.
 - The array's final netlist named a trunk buffer and its net alike
   (``clock_trunk_0``), which stopped signoff's netlist reader. The trunk nets
-  now carry a suffix of their own.
+  now carry a suffix of their own, and the array was rerun from the clock
+  tree: 0 router violations, final slow WNS -0.589 ns (TNS -4.01 ns) and fast
+  hold +0.009 ns.
 
 Final cells: 28,086 in the column (138 diodes, 387,583 um2 of cells and
 310,090 um2 of SRAMs, 63% of the core) and 12,368 in the array's own logic

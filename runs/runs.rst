@@ -83,7 +83,7 @@ um2. A dash means the figure does not apply at that stage.
      - final
      - -0.589
      - -4.01
-     - -0.066
+     - +0.009
      - 0
      - 0
      - 227,381

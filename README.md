@@ -37,7 +37,7 @@ the first flat extracted run have not been made. Every open item stands in
 | Die aspect | about 1.3:1 | 1.49:1 (open) | floorplan check |
 | Channels between columns | at most 20 um | 20 um | floorplan check |
 | Setup, slow, extracted | met | column -0.451 ns (signoff), array -0.589 ns (flow) | column signoff run, first pass to GDS |
-| Hold, fast, extracted | met | column +0.004 ns (signoff), array -0.066 ns (flow) | column signoff run, first pass to GDS |
+| Hold, fast, extracted | met | column +0.004 ns (signoff), array +0.009 ns (flow) | column signoff run, first pass to GDS |
 | Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 1.99 to 2.36 ns, 0.365 ns of skew (open) | first pass to GDS |
 | Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | not measured flat yet | |
 | Column clock pin spread | at most 0.1 ns | 0.010 ns | first pass to GDS |
