@@ -98,3 +98,13 @@ um2. A dash means the figure does not apply at that stage.
      - 0
      - 382,840
      - column_signoff_1
+   * - Own checks, final layout
+     - both
+     - final
+     - -0.589
+     - -4.01
+     - -0.012
+     - 0
+     - -
+     - -
+     - own_checks_final

@@ -63,3 +63,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by placement after synthesis, and the RTL holds scan_out low"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_level", "request_level"]
+reason = "the request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage[1]", "u_reg_reset.stage[1]"]
+reason = "each domain's synchronized reset, copied into the other domain's handshake through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_addr", "held_wdata", "held_write"]
+reason = "held from the accepted request until the acknowledge, and taken by the core once it sees the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_read_data"]
+reason = "held by the core until the request drops, and taken by the front end once it sees the synchronized acknowledge"

@@ -38,9 +38,11 @@ the first flat extracted run have not been made. Every open item stands in
 | Channels between columns | at most 20 um | 20 um | floorplan check |
 | Setup, slow, extracted | met | column -0.451 ns (signoff), array -0.589 ns (flow) | column signoff run, first pass to GDS |
 | Hold, fast, extracted | met | column +0.004 ns (signoff), array +0.009 ns (flow) | column signoff run, first pass to GDS |
-| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 1.99 to 2.36 ns, 0.365 ns of skew (open) | first pass to GDS |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | not measured flat yet | |
-| Column clock pin spread | at most 0.1 ns | 0.010 ns | first pass to GDS |
+| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 2.22 ns, 0.389 ns of skew at slow (open) | own checks on the final layout |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 4.23 ns, 0.908 ns of skew at slow (open) | own checks on the final layout |
+| Flat timing across both levels, extracted | setup and hold met in both modes | func setup -0.589 ns at slow, hold -0.012 ns at fast; shift setup met (open) | own checks on the final layout |
+| Column clock pin spread | at most 0.1 ns | 0.014 ns | own checks on the final layout |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | own checks on the final layout |
 | Static IR drop | 1.5% in the column, 1.5% in the array | column 0.05%, array not run | column signoff run |
 | Coverage | 90% of lines and branches | 98.7% and 98.1% | column signoff run |
 | Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 29 and 14 | mutants |
