@@ -104,33 +104,41 @@ $(COLUMN)/4_cts.odb: $(COLUMN)/4_cts.inputs
 
 cts-column: $(COLUMN)/4_cts.odb
 
-# column routing, global then detailed, a trim of the routed clock tree, and the final database, netlist and GDS
+# column routing, global (with the leaf balance and repair on the routed estimate) then detailed,
+# repair on the extracted wires, and the final database, netlist and GDS
 $(COLUMN)/5_1_grt.inputs: $(COLUMN)/4_cts.odb flow/route.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
 $(COLUMN)/5_2_route.inputs: $(COLUMN)/5_1_grt.odb flow/route.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
-$(COLUMN)/5_3_trim.inputs: $(COLUMN)/5_2_route.odb flow/column/trim.tcl $(COLUMN_SETUP) FORCE
+$(COLUMN)/5_3_post.inputs: $(COLUMN)/5_2_route.odb flow/post_route.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
-$(COLUMN)/final.inputs: $(COLUMN)/5_3_trim.odb flow/final.tcl $(COLUMN_SETUP) FORCE
+$(COLUMN)/5_4_eco.inputs: $(COLUMN)/5_3_post.odb flow/column/eco.tcl $(COLUMN_SETUP) FORCE
+	$(stamp)
+$(COLUMN)/final.inputs: $(COLUMN)/5_4_eco.odb flow/final.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
 
 $(COLUMN)/5_1_grt.odb: $(COLUMN)/5_1_grt.inputs
 	$(call openroad,flow/route.tcl,$(COLUMN)/logs/5_1_grt.log,LEVEL=column STEP=global)
 $(COLUMN)/5_2_route.odb: $(COLUMN)/5_2_route.inputs
 	$(call openroad,flow/route.tcl,$(COLUMN)/logs/5_2_route.log,LEVEL=column STEP=detail)
-$(COLUMN)/5_3_trim.odb: $(COLUMN)/5_3_trim.inputs
-	$(call openroad,flow/column/trim.tcl,$(COLUMN)/logs/5_3_extract.log,STEP=extract)
-	$(call openroad,flow/column/trim.tcl,$(COLUMN)/logs/5_3_trim.log,STEP=trim)
+$(COLUMN)/5_3_post.odb: $(COLUMN)/5_3_post.inputs
+	$(call openroad,flow/post_route.tcl,$(COLUMN)/logs/5_3_extract.log,LEVEL=column STEP=extract)
+	$(call openroad,flow/post_route.tcl,$(COLUMN)/logs/5_3_post.log,LEVEL=column STEP=repair)
+# ECO on the routed column: a buffer on each leaf that extraction left early, and the last repair
+$(COLUMN)/5_4_eco.odb: $(COLUMN)/5_4_eco.inputs
+	$(call openroad,flow/column/eco.tcl,$(COLUMN)/logs/5_4_extract.log,STEP=extract)
+	$(call openroad,flow/column/eco.tcl,$(COLUMN)/logs/5_4_eco.log,STEP=repair)
 $(COLUMN)/final.odb: $(COLUMN)/final.inputs
-	$(call openroad,flow/final.tcl,$(COLUMN)/logs/6_final.log,LEVEL=column SOURCE=5_3_trim)
+	$(call openroad,flow/final.tcl,$(COLUMN)/logs/6_final.log,LEVEL=column SOURCE=5_4_eco)
 $(COLUMN)/final.gds: $(COLUMN)/final.odb
 	$(call stream,$(COLUMN),cgra_column,$(SRAM_GDS))
 
-route-column: $(COLUMN)/5_3_trim.odb
+route-column: $(COLUMN)/5_4_eco.odb
 final-column: $(COLUMN)/final.gds
 
 # column views from the routed column, each timing view in a session of its own
-COLUMN_VIEWS := $(COLUMN)/cgra_column.lef $(foreach corner,slow typ fast,$(COLUMN)/cgra_column_$(corner).lib)
+COLUMN_VIEWS := $(COLUMN)/cgra_column.lef $(foreach corner,slow typ fast,$(COLUMN)/cgra_column_$(corner).lib) \
+	$(COLUMN)/cgra_column_slow.latency
 
 $(COLUMN)/abstract.inputs: $(COLUMN)/final.odb flow/abstract.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
@@ -139,6 +147,7 @@ $(COLUMN)/cgra_column.lef: $(COLUMN)/abstract.inputs
 	$(call openroad,flow/abstract.tcl,$(COLUMN)/logs/abstract_lef.log,LEVEL=column VIEW=lef)
 $(COLUMN)/cgra_column_%.lib: $(COLUMN)/abstract.inputs
 	$(call openroad,flow/abstract.tcl,$(COLUMN)/logs/abstract_$*.log,LEVEL=column VIEW=$*)
+$(COLUMN)/cgra_column_slow.latency: $(COLUMN)/cgra_column_slow.lib
 
 views-column: $(COLUMN_VIEWS)
 abstract-column: views-column
@@ -193,7 +202,9 @@ $(ARRAY)/5_1_grt.inputs: $(ARRAY)/4_cts.odb flow/route.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)
 $(ARRAY)/5_2_route.inputs: $(ARRAY)/5_1_grt.odb flow/route.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)
-$(ARRAY)/final.inputs: $(ARRAY)/5_2_route.odb flow/final.tcl $(ARRAY_SETUP) FORCE
+$(ARRAY)/5_3_post.inputs: $(ARRAY)/5_2_route.odb flow/post_route.tcl $(ARRAY_SETUP) FORCE
+	$(stamp)
+$(ARRAY)/final.inputs: $(ARRAY)/5_3_post.odb flow/final.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)
 
 $(ARRAY)/4_cts.odb: $(ARRAY)/4_cts.inputs
@@ -202,13 +213,16 @@ $(ARRAY)/5_1_grt.odb: $(ARRAY)/5_1_grt.inputs
 	$(call openroad,flow/route.tcl,$(ARRAY)/logs/5_1_grt.log,LEVEL=array STEP=global)
 $(ARRAY)/5_2_route.odb: $(ARRAY)/5_2_route.inputs
 	$(call openroad,flow/route.tcl,$(ARRAY)/logs/5_2_route.log,LEVEL=array STEP=detail)
+$(ARRAY)/5_3_post.odb: $(ARRAY)/5_3_post.inputs
+	$(call openroad,flow/post_route.tcl,$(ARRAY)/logs/5_3_extract.log,LEVEL=array STEP=extract)
+	$(call openroad,flow/post_route.tcl,$(ARRAY)/logs/5_3_post.log,LEVEL=array STEP=repair)
 $(ARRAY)/final.odb: $(ARRAY)/final.inputs
-	$(call openroad,flow/final.tcl,$(ARRAY)/logs/6_final.log,LEVEL=array SOURCE=5_2_route)
+	$(call openroad,flow/final.tcl,$(ARRAY)/logs/6_final.log,LEVEL=array SOURCE=5_3_post)
 $(ARRAY)/final.gds: $(ARRAY)/final.odb $(COLUMN)/final.gds
 	$(call stream,$(ARRAY),cgra_array,$(SRAM_GDS) $(COLUMN)/final.gds,$(COLUMN)/cgra_column.lef)
 
 cts-array: $(ARRAY)/4_cts.odb
-route-array: $(ARRAY)/5_2_route.odb
+route-array: $(ARRAY)/5_3_post.odb
 final-array: $(ARRAY)/final.gds
 
 # both levels to GDS
@@ -242,8 +256,8 @@ check-floorplan-bad: $(COLUMN)/3_1_global.odb
 SIGNOFF_CORES ?= 8
 
 ci-signoff:
-	signoff run signoff/column.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_column
-	signoff run signoff/array.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_array
+	signoff run signoff/column.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_column
+	signoff run signoff/array.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_array
 
 ci-early: $(COLUMN)/3_1_global.odb $(ARRAY)/1_synth.v
 	signoff run signoff/column.toml -j $(SIGNOFF_CORES) --early $(COLUMN)/3_1_global.odb --out $(BUILD)/signoff/ci_column_early
@@ -268,10 +282,10 @@ clean:
 OWN ?= $(BUILD)/own
 export OWN_VIEWS := $(OWN)/views
 PYTHON_EXE ?= python3
-level_dbs = $(wildcard $(foreach stage,final 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
+level_dbs = $(wildcard $(foreach stage,final 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
 newest_db = $(if $(call level_dbs,$(1)),$$(ls -t $(call level_dbs,$(1)) | head -1))
 
-.PHONY: own-views own-views-placed flat-timing port-table clock-tree tm2-spacing ir-sum scan-shift reset-x own-checks own-checks-bad
+.PHONY: own-views own-views-placed flat-timing port-table clock-tree tm2-spacing ir-sum antenna-strict scan-shift reset-x own-checks own-checks-bad
 
 # Views are rewritten when the level's newest database is newer. The databases are no
 # prerequisites, so that a check never starts the flow.
@@ -316,6 +330,12 @@ tm2-spacing:
 
 ir-sum:
 	$(PYTHON_EXE) scripts/ir_sum.py $(BUILD)/signoff
+
+# The kit's antenna deck counts a diode that only a higher metal joins, and the column's abstract
+# has no antenna values, so the array's GDS is also run through a stricter copy of the deck
+# made at run time. It takes about 25 minutes on four threads.
+antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py $(ARRAY)/final.gds cgra_array $(OWN)/antenna
 
 # scan shift on the final netlists once they exist, else on the newest databases
 SCAN_COLUMN = $(if $(wildcard $(COLUMN)/final.v),$(COLUMN)/final.v,$(OWN_VIEWS)/column.v)
@@ -370,6 +390,7 @@ own-checks-bad: own-views own-views-placed
 	@$(PYTHON_EXE) tests/cases/tm2_close.py $(OWN)/bad/tm2_close.gds
 	$(call refuse,tm2-spacing,runs closer than,$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN)/bad/tm2_close.gds)
 	$(call refuse,ir-sum,summed static drop over,$(PYTHON_EXE) scripts/ir_sum.py tests/cases/ir_over)
+	$(call refuse,antenna-strict,above the allowed ratio,$(PYTHON_EXE) tests/cases/antenna_late_diode.py $(OWN)/bad/antenna_late_diode.gds && $(PYTHON_EXE) scripts/antenna_strict.py $(OWN)/bad/antenna_late_diode.gds antenna_case $(OWN)/bad/antenna)
 	@python3 tests/scan/scan_shift.py --top scan_case --work $(OWN)/bad/scan_whole tests/cases/scan_chain.v > $(OWN)/bad/scan-whole.log 2>&1 \
 		|| { echo "scan-shift refused the whole chains that its bad input breaks"; tail -5 $(OWN)/bad/scan-whole.log; exit 1; }
 	$(call refuse,scan-shift,wrong bits,python3 tests/scan/scan_shift.py --top scan_case --work $(OWN)/bad/scan tests/cases/scan_broken.v)

@@ -41,18 +41,23 @@ set_max_delay [expr {13.4 + $lane_arrival}] -from [get_ports {win_w_in[*]}] -to 
 # the same sum for the westbound feedthrough
 set_max_delay [expr {13.4 + $lane_arrival}] -from [get_ports {win_e_in[*]}] -to [get_ports {win_w_out[*]}]
 
-# south edge, registered on both sides, half of the usable period each
+# South edge, second budget set: the first set gave each side half of the usable period
+# (4.22 ns). The per-port table of the first flat extracted run (the four instances in the
+# array, at slow) found the array's side at most 2.87 ns for an input (core_rst_n) and
+# 2.17 ns for an output (ctx_wready), so each budget is that worst figure plus 0.3 ns for
+# the capacitance spread of the slow corner and later growth, rounded up to 0.05 ns.
 set south_inputs [get_ports {core_rst_n xb_rvalid xb_rdata[*] ctx_wvalid ctx_waddr[*] ctx_wdata[*] ctx_switch ctx_switch_id[*] ctl_run}]
 set south_outputs [get_ports {xb_wvalid xb_wdata[*] ctx_wready ctl_busy}]
-set_input_delay {*}$outside -max 4.22 $south_inputs
+set_input_delay {*}$outside -max 3.2 $south_inputs
 set_input_delay {*}$outside -min 0.0 $south_inputs
-set_output_delay {*}$outside -max 4.22 $south_outputs
+set_output_delay {*}$outside -max 2.5 $south_outputs
 set_output_delay {*}$outside -min 0.0 $south_outputs
 
-# test pins on the south edge
+# test pins on the south edge, second set by the same rule: scan_in arrives at most 3.34 ns
+# and scan_out needs at most 2.59 ns outside (first set 4.22 ns both ways)
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 4.22 $test_inputs
+set_input_delay {*}$outside -max 3.65 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max 4.22 $test_outputs
+set_output_delay {*}$outside -max 2.9 $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs

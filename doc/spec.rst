@@ -987,10 +987,68 @@ path took 2.9 + 2.8 + 3.9 + 0.09 = 9.7 ns against 8.44 ns.
      - synchronized or held stable by the handshake
 
 Minimum delays are 0 ns at every port, so each side meets hold on its own.
-After the first flat extracted run the column budget is replaced once, from
-the worst in-context arrival and required time at each port over the four
-instances. Both sets are kept, and the per-port table compares each port and
-path class of every instance with the final set.
+
+Second budget set
+~~~~~~~~~~~~~~~~~
+
+After the first flat extracted run (the per-port table of the first layout
+of both levels, at slow in ``func``) the column budget was replaced once. A
+south-edge or scan budget is the worst in-context figure over the four
+instances plus 0.3 ns, rounded up to 0.05 ns. The 0.3 ns covers the
+capacitance spread of the slow corner, which that run did not apply, and
+later growth of the array's side. The lane budgets are unchanged, because
+both sides of a lane are copies of the same column and the in-context figures
+only confirm the split into L, F and C. The column's own share of the south
+edge grows from 4.22 ns to 5.24 ns on inputs and 5.94 ns on outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 16 26
+
+   * - Ports
+     - First set
+     - Second set
+     - In context (first run)
+     - Source of the figure
+   * - south inputs (``xb_``, ``ctx_``, ``ctl_`` inputs, ``core_rst_n``)
+     - 4.22 ns
+     - 3.2 ns
+     - 2.87 ns arrival
+     - ``core_rst_n`` of ``u_column_2``
+   * - south outputs (``xb_wvalid``, ``xb_wdata``, ``ctx_wready``, ``ctl_busy``)
+     - 4.22 ns
+     - 2.5 ns
+     - 2.17 ns outside
+     - ``ctx_wready`` of ``u_column_0``
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 4.22 ns
+     - 3.65 ns
+     - 3.34 ns arrival
+     - ``scan_in[7]`` of ``u_column_2``
+   * - ``scan_out``
+     - 4.22 ns
+     - 2.9 ns
+     - 2.59 ns outside
+     - ``scan_out[5]`` of ``u_column_0``
+   * - ``win_*_in`` to a register
+     - 5.5 ns
+     - 5.5 ns
+     - 5.31 ns arrival
+     - ``win_e_in[10]`` of ``u_column_0``
+   * - register to ``win_*_out``
+     - 6.5 ns
+     - 6.5 ns
+     - 5.62 ns outside
+     - ``win_w_out[10]`` of ``u_column_3``
+   * - lane feedthrough
+     - 1.4 ns
+     - 1.4 ns
+     - 1.39 ns
+     - ``win_w_in[41]`` of ``u_column_2``
+
+The column constraints (``constraints/column_func.sdc``) and the column's
+sign-off configuration hold the second set. The per-port table compares
+each port and path class of every instance with it.
 
 Clock budget
 ~~~~~~~~~~~~

@@ -12,15 +12,13 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-define_process_corner -ext_model_index 0 $kit_platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_corner_parasitics $build/final
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+read_corner_parasitics $build/final
 read_constraints $sdc_files
 # the SDC sets the port loads, which are timed only once the parasitics are read again
-read_spef $build/final.spef
+read_corner_parasitics $build/final
 report_stage 6_final
 foreach {clock} $tree_clocks {
     report_clock_tree $clock slow

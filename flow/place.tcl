@@ -40,7 +40,7 @@ switch $step {
         repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
         repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
         estimate_parasitics -placement
-        repair_design
+        repair_design -slew_margin 20 -cap_margin 20
     }
     timing {
         unset_case_analysis [get_ports scan_en]

@@ -17,7 +17,15 @@ set ::clock_tree_built 1
 read_constraints $sdc_files
 unset_case_analysis [get_ports scan_en]
 set_kit_dont_use
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# An incremental routing round: cells that repair or balancing added are legalized and their nets routed.
+proc reroute_changes {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 
 switch $step {
     global {
@@ -26,6 +34,43 @@ switch $step {
             set_global_routing_layer_adjustment $layer $adjustment
         }
         global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+        estimate_parasitics -global_routing
+        report_stage 5_1_grt_routed
+        foreach clock $tree_clocks {
+            report_clock_tree $clock slow
+        }
+
+        # The routed clock wires spread the leaves wider than the placement estimate that the tree
+        # was balanced on (0.15 ns there, 0.38 ns here on the first full pass). Early leaves get a
+        # buffer a round, measured again on the routed estimate after each round, up to the
+        # given percentile of the leaf means, so that a single late leaf does not set the goal.
+        if {[info exists route_balance_rounds] && $route_balance_rounds > 0} {
+            # the legalizer's grid must exist before insert_buffer places a cell (SIGFPE otherwise)
+            detailed_placement
+            set leaves [leaf_arrivals core_clk slow]
+            set means [lsort -real [lmap {net members} $leaves {mean_of $members}]]
+            set target [lindex $means [expr {int($route_balance_percentile * [llength $means])}]]
+            set added 0
+            for {set round 0} {$round < $route_balance_rounds} {incr round} {
+                set early [delay_early_leaves $leaves $target $route_balance_window $route_balance_cell clock_route_$round]
+                incr added $early
+                if {!$early} break
+                reroute_changes
+                set leaves [leaf_arrivals core_clk slow]
+            }
+            puts [format "route balance: %d buffers, leaves within %.2f ns below %.3f ns" $added $route_balance_window $target]
+            report_clock_tree core_clk slow
+            # the port budgets follow the mean register arrival
+            read_constraints $sdc_files
+            unset_case_analysis [get_ports scan_en]
+        }
+
+        # repair on the routed estimate, with a margin for what extraction adds
+        repair_design -slew_margin 15 -cap_margin 15
+        reroute_changes
+        repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_gate_cloning
+        repair_timing -hold -hold_margin $route_hold_margin
+        reroute_changes
 
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
         check_antennas
@@ -38,6 +83,15 @@ switch $step {
     }
     detail {
         detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+        # Antenna faults left after detailed routing get diodes and another routing pass, with a
+        # margin, until none is left or the rounds run out.
+        for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+            remove_fillers
+            repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+            filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+            global_connect
+            detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+        }
         check_antennas
         estimate_parasitics -placement
     }

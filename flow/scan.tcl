@@ -54,6 +54,13 @@ proc net_of_port {name} {
         if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
             set net [[$buffer findITerm X] getNet]
         }
+    } elseif {[llength $loads] == 0} {
+        # An input that synthesis left unread got no port buffer: it gets one at its pin.
+        set tag [string map {[ _ ] {}} $name]
+        set buffer [add_cell sg13g2_buf_4 port_buffer_$tag [center $bterm]]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create [ord::get_db_block] ${tag}_buffered]
+        [$buffer findITerm X] connect $net
     }
     return $net
 }
@@ -201,9 +208,14 @@ foreach {clock count from to} $scan_chains {
             set location [center [$block findBTerm $sink]]
             set name "scan_out_[string map {[ _ ] {}} $sink]"
             if {$gated} {
-                set cell [add_cell sg13g2_and2_1 $name $location]
+                # the gate, then a buffer at the port like every other output
+                set gate [add_cell sg13g2_and2_1 ${name}_gate $location]
+                [$gate findITerm A] connect $net
+                [$gate findITerm B] connect [net_of_port test_mode]
+                set net [odb::dbNet_create $block ${name}_gated]
+                [$gate findITerm X] connect $net
+                set cell [add_cell sg13g2_buf_4 $name $location]
                 [$cell findITerm A] connect $net
-                [$cell findITerm B] connect [net_of_port test_mode]
             } else {
                 set cell [add_cell sg13g2_buf_4 $name $location]
                 [$cell findITerm A] connect $net

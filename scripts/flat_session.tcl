@@ -20,7 +20,7 @@ proc need {file} {
 }
 
 # Netlist and parasitics of each level, best first: the final netlist with the corner's
-# extraction from sign-off, the final netlist with the flow's nominal extraction, and the
+# extraction from sign-off, the final netlist with the flow's extraction of the corner, and the
 # views written from the level's newest database with parasitics estimated from placement.
 # A views folder given in VIEWS is used alone.
 array set netlist {}
@@ -30,7 +30,7 @@ set nominal 0
 foreach level {column array} {
     set final_netlist build/$level/final.v
     set corner_spef build/signoff/$level/parasitics/$corner_cells($corner).spef
-    set flow_spef build/$level/final.spef
+    set flow_spef build/$level/final_$corner.spef
     if {!$views_only && [file exists $final_netlist] && [file exists $corner_spef]} {
         set netlist($level) $final_netlist
         set spef($level) $corner_spef
@@ -93,7 +93,7 @@ if {$estimated} {
     puts "note: parasitics are estimated from placement, so every figure below is an estimate"
 }
 if {$nominal} {
-    puts "note: one level has only the flow's nominal extraction, which serves every corner here"
+    puts "note: one level has only the flow's extraction (the kit's rules with the corner's capacitance spread), not sign-off's"
 }
 if {!$clock_tree_built} {
     puts "note: no clock tree at one level at least, so clocks are ideal"

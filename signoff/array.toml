@@ -1,5 +1,7 @@
 include = "signoff/array.limits.toml"
 design = "designs/array.json"
+# the 6 mm2 top takes DRC and extraction several times longer than a column
+patience = 3
 
 [vars]
 array = "build/array"

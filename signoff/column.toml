@@ -35,36 +35,38 @@ name = "win_*_out"
 modes = ["func"]
 output_ns = [0.0, 6.5]
 
-# south edge: registered on both sides, half of the usable period each
+# South edge, second budget set, from the per-port table of the first flat extracted run:
+# the worst in-context figure plus 0.3 ns (specification, section Port budgets). The first
+# set gave 4.22 ns to each side, in and out, on every south port and scan port.
 [[timing.port]]
 name = "xb_*"
 modes = ["func"]
-input_ns = [0.0, 4.22]
-output_ns = [0.0, 4.22]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "ctx_*"
 modes = ["func"]
-input_ns = [0.0, 4.22]
-output_ns = [0.0, 4.22]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "ctl_*"
 modes = ["func"]
-input_ns = [0.0, 4.22]
-output_ns = [0.0, 4.22]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 4.22]
+input_ns = [0.0, 3.2]
 
 # scan chain ends on the south edge, registered at the edge like the other south ports
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.22]
-output_ns = [0.0, 4.22]
+input_ns = [0.0, 3.65]
+output_ns = [0.0, 2.9]
 
 # tester in scan shift
 [[timing.port]]

@@ -9,22 +9,12 @@ read_db $build/3_place.odb
 read_constraints $sdc_files
 set_kit_parasitics
 set_kit_dont_use
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The columns' own latency, midway between their earliest and latest registers, from the slow view.
-proc column_latency {lib} {
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set times {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set start [string first "timing_type : $type;" $text]
-        regexp -start $start {values\("([-0-9.]+)"\)} $text -> time
-        lappend times $time
-    }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
-}
-set column_internal [column_latency [lindex [dict get $extra_libs slow] 0]]
+# the columns' own mean register latency at slow, which the column's views give
+set handle [open $build_root/column/${column_master}_slow.latency]
+set column_internal [string trim [read $handle]]
+close $handle
 puts [format "clock: column internal latency %.3f ns at slow" $column_internal]
 
 # The tied lane inputs of the end columns face margins without rows, so the tie cells that

@@ -64,11 +64,21 @@ set clock_trunk_spacing 250.0
 set clock_trunk_drop 25.0
 set clock_delay_tolerance 0.05
 
+# no leaf balance on the routed estimate: the array's tree is its own trunk and leaves
+set route_balance_rounds 0
+
+# repair margins at global routing and after extraction
+set route_setup_margin 0.10
+set route_hold_margin 0.05
+set post_setup_margin 0.03
+set post_hold_margin 0.03
+
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set detail_route_iterations 30
 set tree_clocks {core_clk reg_clk}
 set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
 
 # floorplan targets
 set pin_sides {

@@ -9,12 +9,12 @@ read_db $build/3_place.odb
 read_constraints $sdc_files
 set_kit_parasitics
 set_kit_dont_use
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The Liberty fanout limit of 8 binds the tree as well, so leaves are clustered by eight.
 # The tree gets no wider rule, because repair after the tree has stopped on it (ODB-0445).
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 
@@ -26,32 +26,11 @@ report_clock_tree core_clk slow
 # The registers of each early leaf get a buffer of their own, a round at a time, until every
 # leaf's mean arrival is within the window below the latest, because the tree builder leaves
 # gated and far branches apart by up to 0.4 ns.
-proc leaf_arrivals {clock corner} {
-    set leaves {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        dict lappend leaves [$net getName] [list [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners $corner]]]
-    }
-    return $leaves
-}
-proc mean_of {members} {
-    set times [lmap member $members {lindex $member 1}]
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
 set leaves [leaf_arrivals core_clk slow]
 set latest [tcl::mathfunc::max {*}[lmap {net members} $leaves {mean_of $members}]]
 set added 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-    set early 0
-    dict for {net members} $leaves {
-        if {[mean_of $members] >= $latest - $clock_balance_window} continue
-        set pins [get_pins [lmap member $members {lindex $member 0}]]
-        set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
-        lassign [[$driver getInst] getLocation] x y
-        insert_buffer -buffer_cell $clock_balance_cell -load_pins $pins \
-            -location [list [to_um $x] [to_um $y]] -buffer_name clock_delay_${round}_$early -net_name clock_delay_${round}_$early
-        incr early
-    }
+    set early [delay_early_leaves $leaves $latest $clock_balance_window $clock_balance_cell clock_delay_$round]
     incr added $early
     if {!$early} break
     estimate_parasitics -placement

@@ -38,8 +38,9 @@ proc read_kit_lefs {{extra {}}} {
 
 # extra is a dict of corner to Liberty files of hardened blocks
 proc read_corners {corners {extra {}}} {
-    global kit_cells kit_srams sram_masters corner_cells corner_srams
+    global kit_cells kit_srams sram_masters corner_cells corner_srams kit_loaded_corners
     define_corners {*}$corners
+    set kit_loaded_corners $corners
     foreach corner $corners {
         read_liberty -corner $corner $kit_cells/lib/$corner_cells($corner).lib
         foreach master $sram_masters {
@@ -53,9 +54,74 @@ proc read_corners {corners {extra {}}} {
     }
 }
 
+# The kit's extraction rules are nominal. The slow corner takes their capacitance times 1.12
+# and the fast corner times 0.88 (max and min RC), so estimates and extractions in the flow
+# use the same spread; resistance stays nominal.
+set kit_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+array set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+# via resistance in ohms, from the technology LEF (the platform's estimate has a tenth of it)
+set kit_via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set kit_loaded_corners {}
+
+# The platform's per-layer and wire estimates, with each corner's capacitance spread.
 proc set_kit_parasitics {} {
-    global kit_platform
-    source $kit_platform/setRC.tcl
+    global kit_platform corner_cap_scale kit_via_ohms kit_loaded_corners
+    set handle [open $kit_platform/setRC.tcl]
+    set text [read $handle]
+    close $handle
+    set layers {}
+    set wires {}
+    foreach line [split $text \n] {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+            lappend layers $layer $r $c
+        } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+            lappend wires $kind $r $c
+        }
+    }
+    if {[llength $layers] < 15 || [llength $wires] != 6} {
+        utl::error FLW 40 "unexpected estimates in $kit_platform/setRC.tcl"
+    }
+    foreach corner $kit_loaded_corners {
+        set scale $corner_cap_scale($corner)
+        foreach {layer r c} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+        }
+        foreach {via ohms} $kit_via_ohms {
+            set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+        }
+        foreach {kind r c} $wires {
+            set_wire_rc -corner $corner -$kind -resistance $r -capacitance [expr {$c * $scale}]
+        }
+    }
+}
+
+# Extraction with the kit's rules, written as one SPEF for each loaded corner (BASE_CORNER.spef)
+# with the corner's capacitance spread. It changes the router's wires, so a session that
+# extracts writes its database first or not at all.
+proc extract_corner_parasitics {base} {
+    global kit_rcx_rules corner_cap_scale kit_loaded_corners
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_rcx_rules
+    write_spef $base.spef
+    set handle [open $base.spef]
+    set text [read $handle]
+    close $handle
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+        utl::error FLW 41 "no capacitance unit in $base.spef"
+    }
+    foreach corner $kit_loaded_corners {
+        set handle [open ${base}_$corner.spef w]
+        puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $corner_cap_scale($corner) PF"] $text]
+        close $handle
+    }
+    file delete $base.spef
+}
+
+proc read_corner_parasitics {base} {
+    global kit_loaded_corners
+    foreach corner $kit_loaded_corners {
+        read_spef -corner $corner ${base}_$corner.spef
+    }
 }
 
 proc set_kit_dont_use {} {

@@ -150,3 +150,36 @@ proc report_clock_tree {clock corner} {
         $clock $corner [llength $times] $earliest $latest $mean [expr {$latest - $earliest}]]
     return [list $earliest $latest $mean]
 }
+
+# Registers of a clock grouped by the net that clocks them (a leaf of the tree), each with
+# its arrival at one corner.
+proc leaf_arrivals {clock corner} {
+    set leaves {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend leaves [$net getName] [list [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners $corner]]]
+    }
+    return $leaves
+}
+
+proc mean_of {members} {
+    set times [lmap member $members {lindex $member 1}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# One round of leaf balancing: every leaf whose mean arrival is more than WINDOW below
+# TARGET gets one buffer ahead of its registers, beside the leaf's driver. Returns the count.
+proc delay_early_leaves {leaves target window cell prefix} {
+    set block [ord::get_db_block]
+    set added 0
+    dict for {net members} $leaves {
+        if {[mean_of $members] >= $target - $window} continue
+        set pins [get_pins [lmap member $members {lindex $member 0}]]
+        set driver [[$block findNet $net] getFirstOutput]
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins $pins \
+            -location [list [to_um $x] [to_um $y]] -buffer_name ${prefix}_$added -net_name ${prefix}_$added
+        incr added
+    }
+    return $added
+}
