@@ -204,7 +204,9 @@ $(ARRAY)/5_2_route.inputs: $(ARRAY)/5_1_grt.odb flow/route.tcl $(ARRAY_SETUP) FO
 	$(stamp)
 $(ARRAY)/5_3_post.inputs: $(ARRAY)/5_2_route.odb flow/post_route.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)
-$(ARRAY)/final.inputs: $(ARRAY)/5_3_post.odb flow/final.tcl $(ARRAY_SETUP) FORCE
+$(ARRAY)/5_4_eco.inputs: $(ARRAY)/5_3_post.odb flow/array/eco.tcl $(ARRAY_SETUP) FORCE
+	$(stamp)
+$(ARRAY)/final.inputs: $(ARRAY)/5_4_eco.odb flow/final.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)
 
 $(ARRAY)/4_cts.odb: $(ARRAY)/4_cts.inputs
@@ -216,13 +218,17 @@ $(ARRAY)/5_2_route.odb: $(ARRAY)/5_2_route.inputs
 $(ARRAY)/5_3_post.odb: $(ARRAY)/5_3_post.inputs
 	$(call openroad,flow/post_route.tcl,$(ARRAY)/logs/5_3_extract.log,LEVEL=array STEP=extract)
 	$(call openroad,flow/post_route.tcl,$(ARRAY)/logs/5_3_post.log,LEVEL=array STEP=repair)
+# ECO on the routed array: drivers strengthened where extraction shows slew or capacitance misses
+$(ARRAY)/5_4_eco.odb: $(ARRAY)/5_4_eco.inputs
+	$(call openroad,flow/array/eco.tcl,$(ARRAY)/logs/5_4_extract.log,STEP=extract)
+	$(call openroad,flow/array/eco.tcl,$(ARRAY)/logs/5_4_eco.log,STEP=repair)
 $(ARRAY)/final.odb: $(ARRAY)/final.inputs
-	$(call openroad,flow/final.tcl,$(ARRAY)/logs/6_final.log,LEVEL=array SOURCE=5_3_post)
+	$(call openroad,flow/final.tcl,$(ARRAY)/logs/6_final.log,LEVEL=array SOURCE=5_4_eco)
 $(ARRAY)/final.gds: $(ARRAY)/final.odb $(COLUMN)/final.gds
 	$(call stream,$(ARRAY),cgra_array,$(SRAM_GDS) $(COLUMN)/final.gds,$(COLUMN)/cgra_column.lef)
 
 cts-array: $(ARRAY)/4_cts.odb
-route-array: $(ARRAY)/5_3_post.odb
+route-array: $(ARRAY)/5_4_eco.odb
 final-array: $(ARRAY)/final.gds
 
 # both levels to GDS

@@ -173,6 +173,25 @@ while {$mean < $target - $clock_delay_tolerance && $delays < 60} {
 puts [format "clock: %d delay buffers, registers at %.3f ns against the columns' %.3f ns" $delays $mean $target]
 report_clock_tree reg_clk slow
 
+# The tree clocks the sample buffers about 1.5 ns ahead of the registers that write them, while
+# their read paths have over 2 ns to spare, so each sample buffer's clock pin gets buffers
+# beside it until it arrives the skew below later than before.
+foreach macro [macros_of $buffer_master] {
+    set pin [get_pins [$macro getName]/A_CLK]
+    set start [get_property $pin arrival_max_rise]
+    set box [[$macro findITerm A_CLK] getBBox]
+    set added 0
+    while {[get_property $pin arrival_max_rise] < $start + $sram_clock_skew && $added < 12} {
+        set name clock_sram_[string map {. _ [ _ ] _} [$macro getName]]_$added
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+            -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name $name -net_name $name
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s clocked %.3f ns later by %d buffers" [$macro getName] \
+        [expr {[get_property $pin arrival_max_rise] - $start}] $added]
+}
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 

@@ -63,6 +63,7 @@ set clock_trunk_cell sg13g2_buf_16
 set clock_trunk_spacing 250.0
 set clock_trunk_drop 25.0
 set clock_delay_tolerance 0.05
+set sram_clock_skew 0.6
 
 # no leaf balance on the routed estimate: the array's tree is its own trunk and leaves
 set route_balance_rounds 0

@@ -56,6 +56,93 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $post_setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $post_hold_margin
+
+# Repair leaves a few misses that only the routed wires show: an SRAM input over its slew
+# limit, a buffer over its capacitance limit and a lane feedthrough whose o21ai has no larger
+# size. Each missed input pin gets a buffer beside it and each missed driver goes one size up.
+# On a path that still misses setup, every cell tries each size of its family, and the
+# size that gives the endpoint the most slack stays.
+proc family_sizes {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_\d+$} $master -> family]} {
+        return {}
+    }
+    set sizes {}
+    foreach cell [get_lib_cells */${family}_*] {
+        set name [get_name $cell]
+        if {![regexp "^${family}_(\\d+)\$" $name -> size] || [dict exists $sizes $size]} continue
+        set barred 0
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            dict set sizes $size $name
+        }
+    }
+    return [lmap size [lsort -integer [dict keys $sizes]] {dict get $sizes $size}]
+}
+proc upsize {inst} {
+    set sizes [family_sizes $inst]
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$index >= 0 && $index + 1 < [llength $sizes]} {
+        replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+        return 1
+    }
+    return 0
+}
+# worst and total setup slack, the second in thousandths so that it only breaks ties
+proc setup_score {} {
+    return [expr {[sta::worst_slack -max] + 0.001 * [sta::total_negative_slack -max]}]
+}
+
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set checks [utl::teeStringEnd]
+set buffered 0
+set resized 0
+foreach line [split $checks \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [$pin is_hierarchical]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+            -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name eco_slew_$buffered -net_name eco_slew_$buffered
+        incr buffered
+    } else {
+        incr resized [upsize [$iterm getInst]]
+    }
+}
+# the cells of the failing paths are collected first, since a timing update drops the paths
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} continue
+        dict set candidates [$inst getName] $inst
+    }
+}
+dict for {name inst} $candidates {
+    set master [[$inst getMaster] getName]
+    set best [list [setup_score] $master]
+    foreach size [family_sizes $inst] {
+        replace_cell $name $size
+        set score [setup_score]
+        if {$score > [lindex $best 0] + 0.001} {
+            set best [list $score $size]
+        }
+    }
+    replace_cell $name [lindex $best 1]
+    if {[lindex $best 1] ne $master} {
+        incr resized
+    }
+}
+puts [format "eco: %d buffers at slew misses, %d cells resized" $buffered $resized]
 detailed_placement
 
 set nets {}
