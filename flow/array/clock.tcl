@@ -182,7 +182,7 @@ foreach macro [macros_of $buffer_master] {
     set box [[$macro findITerm A_CLK] getBBox]
     set added 0
     while {[get_property $pin arrival_max_rise] < $start + $sram_clock_skew && $added < 12} {
-        set name clock_sram_[string map {. _ [ _ ] _} [$macro getName]]_$added
+        set name clock_sram_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]_$added
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
             -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name $name -net_name $name
         incr added

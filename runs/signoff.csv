@@ -1,0 +1,19 @@
+name,figure,value
+column,bench_cycles,3447
+column,bench_dpu_count,4
+column,bench_macs_per_cycle,16
+column,bench_samples_in_per_cycle,1
+column,bench_samples_out_per_cycle,1
+column,cell_area_um2,387846
+column,core_area_um2,1.1144e+06
+column,die_area_um2,1.1376e+06
+column,excepted_endpoints,128
+column,exceptions,6
+column,hold_slack_ns,0.070624
+column,max_delays_ns,15.669
+column,period_ns,8.7
+column,power_mw,24.9278
+column,setup_slack_ns,-0.029869
+column,synth_cells,20877
+column,timed_endpoints,11470
+column,wire_length_um,1.71466e+06
