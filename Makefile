@@ -206,7 +206,9 @@ $(ARRAY)/5_3_post.inputs: $(ARRAY)/5_2_route.odb flow/post_route.tcl $(ARRAY_SET
 	$(stamp)
 $(ARRAY)/5_4_eco.inputs: $(ARRAY)/5_3_post.odb flow/array/eco.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)
-$(ARRAY)/final.inputs: $(ARRAY)/5_4_eco.odb flow/final.tcl $(ARRAY_SETUP) FORCE
+$(ARRAY)/5_5_eco.inputs: $(ARRAY)/5_4_eco.odb flow/array/eco.tcl $(ARRAY_SETUP) FORCE
+	$(stamp)
+$(ARRAY)/final.inputs: $(ARRAY)/5_5_eco.odb flow/final.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)
 
 $(ARRAY)/4_cts.odb: $(ARRAY)/4_cts.inputs
@@ -222,13 +224,17 @@ $(ARRAY)/5_3_post.odb: $(ARRAY)/5_3_post.inputs
 $(ARRAY)/5_4_eco.odb: $(ARRAY)/5_4_eco.inputs
 	$(call openroad,flow/array/eco.tcl,$(ARRAY)/logs/5_4_extract.log,STEP=extract)
 	$(call openroad,flow/array/eco.tcl,$(ARRAY)/logs/5_4_eco.log,STEP=repair)
+# a second round, on the wires of the first
+$(ARRAY)/5_5_eco.odb: $(ARRAY)/5_5_eco.inputs
+	$(call openroad,flow/array/eco.tcl,$(ARRAY)/logs/5_5_extract.log,STEP=extract INPUT=5_4_eco OUTPUT=5_5_eco)
+	$(call openroad,flow/array/eco.tcl,$(ARRAY)/logs/5_5_eco.log,STEP=repair INPUT=5_4_eco OUTPUT=5_5_eco)
 $(ARRAY)/final.odb: $(ARRAY)/final.inputs
-	$(call openroad,flow/final.tcl,$(ARRAY)/logs/6_final.log,LEVEL=array SOURCE=5_4_eco)
+	$(call openroad,flow/final.tcl,$(ARRAY)/logs/6_final.log,LEVEL=array SOURCE=5_5_eco)
 $(ARRAY)/final.gds: $(ARRAY)/final.odb $(COLUMN)/final.gds
 	$(call stream,$(ARRAY),cgra_array,$(SRAM_GDS) $(COLUMN)/final.gds,$(COLUMN)/cgra_column.lef)
 
 cts-array: $(ARRAY)/4_cts.odb
-route-array: $(ARRAY)/5_4_eco.odb
+route-array: $(ARRAY)/5_5_eco.odb
 final-array: $(ARRAY)/final.gds
 
 # both levels to GDS
@@ -288,7 +294,7 @@ clean:
 OWN ?= $(BUILD)/own
 export OWN_VIEWS := $(OWN)/views
 PYTHON_EXE ?= python3
-level_dbs = $(wildcard $(foreach stage,final 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
+level_dbs = $(wildcard $(foreach stage,final 5_5_eco 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
 newest_db = $(if $(call level_dbs,$(1)),$$(ls -t $(call level_dbs,$(1)) | head -1))
 
 .PHONY: own-views own-views-placed flat-timing port-table clock-tree tm2-spacing ir-sum antenna-strict scan-shift reset-x own-checks own-checks-bad

@@ -18,11 +18,16 @@ buffers and the program memory along the south edge, and the keep-out at the
 southeast corner.
 
 **Status: not signed off.** Both levels are synthesized, placed, given scan
-chains and clock trees, and routed to GDS at full size. The column has had one
-full `signoff` run (24 checks pass, DRC and LVS among them; antenna, slack,
-clock slew and electrical fail). The array's full run and the rebudget after
-the first flat extracted run have not been made. Every open item stands in
-`signoff/pending` with its figure. RTL freeze has not been declared.
+chains and clock trees, routed and taken to GDS at full size, and each has had
+a full `signoff` run on its final layout. The column passes every check but
+one lane feedthrough, 0.030 ns over its path-delay bound. ARRAY_STATUS Every
+open item stands in `signoff/pending` with its figure.
+
+**RTL freeze** is declared at commit `cb3720f` (the column and array RTL at
+full size). The layout runs since then called for no RTL change, since every
+miss was closed or listed in the flow and its constraints. From freeze on,
+coverage runs in CI, and an RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
@@ -30,25 +35,28 @@ the first flat extracted run have not been made. Every open item stands in
 |---|---|---|---|
 | Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run) |
 | DPU cells per column | 4 (3 to 5 accepted) | 4 | first synthesis |
-| Column cells | about 16,500 | 20,880 at synthesis, 28,086 routed | first synthesis, first pass to GDS |
-| Array top cells (own) | about 14,000 | 7,433 at synthesis, 12,368 routed | first synthesis, first pass to GDS |
-| Column utilization | 52% | 52.2% (720 x 1,580 um) | floorplan check |
+| Column cells | about 16,500 | 20,877 at synthesis, 28,069 placed | column signoff run, second pass |
+ARRAY_CELLS
+| Column utilization | 52% | 52.2% of the core at the floorplan (720 x 1,580 um), 62.6% after the tree and repair | floorplan check, column signoff run |
 | Array top utilization | 50% | 49.6% (die 2,980 x 1,998 um) | floorplan check |
 | Die aspect | about 1.3:1 | 1.49:1 (open) | floorplan check |
 | Channels between columns | at most 20 um | 20 um | floorplan check |
-| Setup, slow, extracted | met | column -0.451 ns (signoff), array -0.589 ns (flow) | column signoff run, first pass to GDS |
-| Hold, fast, extracted | met | column +0.004 ns (signoff), array +0.009 ns (flow) | column signoff run, first pass to GDS |
-| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 2.22 ns, 0.389 ns of skew at slow (open) | own checks on the final layout |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 4.23 ns, 0.908 ns of skew at slow (open) | own checks on the final layout |
-| Flat timing across both levels, extracted | setup and hold met in both modes | func setup -0.589 ns at slow, hold -0.012 ns at fast; shift setup met (open) | own checks on the final layout |
-| Column clock pin spread | at most 0.1 ns | 0.014 ns | own checks on the final layout |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | own checks on the final layout |
-| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.05%, array not run | column signoff run |
-| Coverage | 90% of lines and branches | 98.7% and 98.1% | column signoff run |
-| Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 29 and 14 | mutants |
-| DRC and LVS | clean | column clean, array not run | column signoff run |
+| Column setup, slow, extracted | met | -0.030 ns on one lane feedthrough (open); every register path met | column signoff run, second pass |
+| Column hold, fast, extracted | met | +0.071 ns | column signoff run, second pass |
+ARRAY_TIMING
+| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | CLOCK_COLUMN | CLOCK_RUN |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | CLOCK_BOTH | CLOCK_RUN |
+| Flat timing across both levels, extracted | setup and hold met in both modes | FLAT_TIMING | FLAT_RUN |
+| Column clock pin spread | at most 0.1 ns | PIN_SPREAD | CLOCK_RUN |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | TM2_RESULT | own checks, second pass |
+| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.039%, ARRAY_IR | signoff runs, second pass |
+| Coverage | 90% of lines and branches | 98.7% and 98.1% | column signoff run, second pass |
+| Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 29 and 14 | signoff runs, second pass |
+| DRC and LVS | clean | column clean, ARRAY_DRC | signoff runs, second pass |
 
 The run records are in `runs/`, each with the commit that adds it.
+`runs/signoff.csv` holds the figures of the last recorded full run of each
+level.
 
 ## Tools
 
@@ -64,7 +72,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 column flow through global placement with its constraint and layout checks,
 the floorplan check (and its run on a wrong setting, which must fail), and
 `signoff run --early` on the placed column and the synthesized array.
@@ -74,7 +82,11 @@ column's abstract and its Liberty at slow, typical and fast. `make own-checks`
 runs the project's own checks (flat timing, the per-port table, the clock tree
 over both levels, TopMetal2 spacing, the summed IR drop, the scan shift and
 the four-state reset simulations), and `make own-checks-bad` shows each of
-them failing on a bad input. Each stage saves a database under `build/` and
+them failing on a bad input. `make antenna-strict` runs the array's GDS
+through a stricter copy of the kit's antenna deck, made at run time, which
+counts a diode only where it is joined at or below the metal being etched
+(about 25 minutes). `make signoff` rebuilds both levels and runs `signoff` on
+each and then the own checks; it runs outside CI. Each stage saves a database under `build/` and
 reruns only when the content of one of its inputs changes.
 
 Where the project's own scripts stand in for a target that `signoff` does not
