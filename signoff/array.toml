@@ -54,12 +54,6 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted and released through the reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the pins drive the resets directly in scan shift"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
