@@ -29,7 +29,7 @@ array set stage {}
 set nominal 0
 foreach level {column array} {
     set final_netlist build/$level/final.v
-    set corner_spef build/signoff/$level/parasitics/$corner_cells($corner).spef
+    set corner_spef build/signoff/$level/parasitics/[string map {sg13g2_stdcell_ {}} $corner_cells($corner)].spef
     set flow_spef build/$level/final_$corner.spef
     if {!$views_only && [file exists $final_netlist] && [file exists $corner_spef]} {
         set netlist($level) $final_netlist

@@ -21,6 +21,34 @@ puts [format "clock: column internal latency %.3f ns at slow" $column_internal]
 # placement gave each of them stand far off and their nets cross the columns. Every tied pin of a
 # column shares the first tie cell of its kind instead.
 set block [ord::get_db_block]
+
+# The core chains end on the first column's scan inputs, which the RTL ties low. An AND with
+# scan_en ahead of each keeps them low in functional mode, so the column sees what the RTL
+# gives it and the equivalence checks compare like with like.
+set scan_enable [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_enable [[$scan_enable findITerm X] getNet]
+set gated 0
+foreach column [macros_of $column_master] {
+    foreach iterm [$column getITerms] {
+        if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} continue
+        set box [$iterm getBBox]
+        set name chain_end_gate_$gated
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+        $gate setLocation [$box xMin] [expr {[$box yMin] - [um [expr {$macro_halo + 4.0}]]}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $scan_enable
+        set output [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $output
+        [$gate findITerm X] connect $output
+        incr gated
+    }
+}
+puts "clock: $gated chain ends into the columns gated with scan_en"
 set merged 0
 foreach column [macros_of $column_master] {
     set keepers {}
