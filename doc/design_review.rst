@@ -199,7 +199,14 @@ array's eight core chains and its ``reg_clk`` chain on the stitched netlists.
 The column placement report shows the feedthrough with -0.015 ns of slack
 against its bound.
 
-Flat timing, the per-port budget table and the clock tree over both levels
-have been run only on placement-estimated parasitics, and they fail (see the
-pending list). The rebudget after the first flat extracted run has not been
-made, so R1, R13 and S4 remain open.
+On the final layout of both levels, flat timing with sign-off's extraction
+meets setup and hold in both modes at the slow and fast corners, and the clock
+tree over both levels is within its insertion and skew budgets. The column
+budget was replaced once, after the first flat extracted run, and the
+per-port table of the final layout compares every port and path class of the
+four instances with the second set. It passes every row except the core reset
+of ``u_column_2``, which arrives 0.39 ns after its budget while the flat
+paths meet timing, so R1, R13 and S4 are covered with that one row listed as
+open. The column's own signoff run shows one lane feedthrough 0.030 ns over
+its path-delay bound, because the timer takes the clock uncertainty off that
+bound (see the pending list).

@@ -108,3 +108,63 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - -
      - own_checks_final
+   * - Second pass to GDS
+     - column
+     - final, after the ECO stage
+     - -0.038
+     - -0.04
+     - +0.040
+     - 0
+     - 0
+     - 387,846
+     - second_pass
+   * - Second full signoff
+     - column
+     - signoff (OPEN)
+     - -0.030
+     - -
+     - +0.071
+     - 0
+     - 0
+     - 387,846
+     - column_signoff_2
+   * - First full signoff
+     - array
+     - signoff
+     - +0.229
+     - -
+     - +0.070
+     - 0
+     - 0
+     - 229,046
+     - array_signoff_1
+   * - Second pass to GDS
+     - array
+     - final, after two ECO rounds
+     - +0.146
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 229,102
+     - second_pass
+   * - Second full signoff
+     - array
+     - signoff
+     - +0.324
+     - -
+     - +0.065
+     - 0
+     - 0
+     - 229,102
+     - array_signoff_2
+   * - Own checks, second pass
+     - both
+     - final
+     - +0.146
+     - 0
+     - +0.017
+     - 0
+     - -
+     - -
+     - own_checks_second

@@ -92,3 +92,50 @@ still missed.
 Detailed routing ended with no router violation and no antenna fault after
 each round. Figures of the flow are taken with a ``sg13g2_buf_4`` driving the
 clock port, which the array replaces by its trunk.
+
+Array
+-----
+
+``make final-array`` on the column views of the second pass. The array's
+registers are matched to the column's mean register latency (1.796 ns at slow,
+written with the views), 15 buffers ahead of the register root putting them at
+3.874 ns against the columns' 3.885 ns. The sample buffers' clock pins were
+given five buffers each (0.72 ns), because their write paths missed while
+their read paths had over 2 ns to spare. Two ECO rounds on the routed array
+strengthened the drivers that extraction showed over a slew or capacitance
+limit, built a small buffer tree for ``test_mode`` (held by case analysis in
+the flow, so repair had left it a single net across the die), and sized the
+cells of the paths that still missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slow WNS / TNS (ns)
+     - Fast hold (ns)
+   * - Placed
+     - +0.188 / 0
+     - -0.311
+   * - Clock tree and repair
+     - -0.039 / -0.10
+     - +0.023
+   * - Global route, repaired
+     - +0.226 / 0
+     - +0.050
+   * - Detailed route, extracted
+     - -0.870 / -3.58
+     - +0.022
+   * - Repair after extraction, extracted
+     - -0.177 / -0.25
+     - +0.036
+   * - First ECO round, extracted
+     - +0.146 / 0
+     - +0.036
+   * - Second ECO round, extracted (final)
+     - +0.146 / 0
+     - +0.036
+
+Routing ended with no router violation and no antenna fault. The full
+signoff runs of both levels and the own checks on this layout are recorded in
+``column_signoff_2``, ``array_signoff_1``, ``array_signoff_2`` and
+``own_checks_second``.

@@ -20,14 +20,16 @@ southeast corner.
 **Status: not signed off.** Both levels are synthesized, placed, given scan
 chains and clock trees, routed and taken to GDS at full size, and each has had
 a full `signoff` run on its final layout. The column passes every check but
-one lane feedthrough, 0.030 ns over its path-delay bound. ARRAY_STATUS Every
+one lane feedthrough, 0.030 ns over its path-delay bound. The array meets setup, hold, electrical, clock, IR, DRC and LVS in its full run, and fails equivalence on the first column's eight scan inputs and two gate-level runs from one random start. Every
 open item stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit `cb3720f` (the column and array RTL at
-full size). The layout runs since then called for no RTL change, since every
-miss was closed or listed in the flow and its constraints. From freeze on,
-coverage runs in CI, and an RTL change needs a reason from a report, a review
-or a failing test.
+full size). From freeze on, coverage runs in CI, and an RTL change needs a
+reason from a report, a review or a failing test. The array's equivalence
+checks call for one such change, not yet made: the first column's scan inputs
+are to be tied low in the RTL, as the layout gives them in functional mode.
+The array's two failing gate-level runs may call for another once their cause
+is found.
 
 ## Targets and results
 
@@ -36,23 +38,23 @@ or a failing test.
 | Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run) |
 | DPU cells per column | 4 (3 to 5 accepted) | 4 | first synthesis |
 | Column cells | about 16,500 | 20,877 at synthesis, 28,069 placed | column signoff run, second pass |
-ARRAY_CELLS
+| Array top cells (own) | about 14,000 | 7,426 at synthesis, 12,514 placed; 90,924 over both levels | array signoff run |
 | Column utilization | 52% | 52.2% of the core at the floorplan (720 x 1,580 um), 62.6% after the tree and repair | floorplan check, column signoff run |
 | Array top utilization | 50% | 49.6% (die 2,980 x 1,998 um) | floorplan check |
 | Die aspect | about 1.3:1 | 1.49:1 (open) | floorplan check |
 | Channels between columns | at most 20 um | 20 um | floorplan check |
 | Column setup, slow, extracted | met | -0.030 ns on one lane feedthrough (open); every register path met | column signoff run, second pass |
 | Column hold, fast, extracted | met | +0.071 ns | column signoff run, second pass |
-ARRAY_TIMING
-| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | CLOCK_COLUMN | CLOCK_RUN |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | CLOCK_BOTH | CLOCK_RUN |
-| Flat timing across both levels, extracted | setup and hold met in both modes | FLAT_TIMING | FLAT_RUN |
-| Column clock pin spread | at most 0.1 ns | PIN_SPREAD | CLOCK_RUN |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | TM2_RESULT | own checks, second pass |
-| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.039%, ARRAY_IR | signoff runs, second pass |
+| Array setup and hold, extracted (columns by their views) | met | setup +0.324 ns at slow, hold +0.065 ns at fast | array signoff run, second pass |
+| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 2.027 ns and 0.177 ns at slow | own checks, second pass |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 4.128 ns and 0.213 ns at slow | own checks, second pass |
+| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.146 ns at slow, hold +0.017 ns at fast; shift met | own checks, second pass |
+| Column clock pin spread | at most 0.1 ns | 0.036 ns | own checks, second pass |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | own checks, second pass |
+| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.039%, array 0.051%, summed 0.05% | signoff runs, second pass |
 | Coverage | 90% of lines and branches | 98.7% and 98.1% | column signoff run, second pass |
 | Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 29 and 14 | signoff runs, second pass |
-| DRC and LVS | clean | column clean, ARRAY_DRC | signoff runs, second pass |
+| DRC and LVS | clean | column clean, array clean | signoff runs, second pass |
 
 The run records are in `runs/`, each with the commit that adds it.
 `runs/signoff.csv` holds the figures of the last recorded full run of each
