@@ -54,3 +54,5 @@ found. A register that reset does not clear on the path of the first outputs,
 which a different random assignment now reaches, is the suspect.
 
 All three failures were added to ``signoff/pending`` after this run started.
+``signoff run signoff/array.toml -j 6 --only equiv,rtl,gatesim`` with the
+updated list then reported the three checks OPEN, with the same figures.
