@@ -106,7 +106,10 @@ Register files
    Two files of 16 words of 16 bits in flip-flops, each with two read ports
    and one write port. In stream mode RF0 holds the I and RF1 the Q
    components of the incoming samples. Their words use gated clocks, because
-   a cycle writes at most one word of the 16.
+   a cycle writes at most one word of the 16. The word clocks also run while
+   the reset is asserted, so that every word is cleared on a clock edge as
+   well as by the asynchronous clear. The same holds for the shadow and
+   active context registers.
 
 Operand multiplexers
    Each DPU operand selects among the eight incoming lanes, the four register
@@ -942,13 +945,16 @@ and the feedthrough is a third.
      - 6.5 ns
      - L: 8.70 - 0.26 - 6.5 = 1.94 ns (1.6 ns plus 0.34 ns)
    * - ``win_w_in`` to ``win_e_out``, ``win_e_in`` to ``win_w_out``
-     - set_max_delay, 5.5 + 1.4 + 6.5
-     - 13.4 ns
+     - set_max_delay, 5.5 + 1.4 + 6.5 + 0.26
+     - 13.66 ns
      - F = 1.4 ns
 
 The feedthrough bound is the sum because the timer keeps both port delays in a
 path-delay check. The arrival starts at the 5.5 ns input delay, and the
-required time is 13.4 ns less the 6.5 ns output delay. Assembled from columns
+required time is the bound less the 6.5 ns output delay. The timer also takes
+the 0.26 ns setup uncertainty off a path-delay check, and the transfer's budget
+already holds it once in L and C, so the bound carries it. Without it the
+column was held to 1.14 ns of feedthrough. Assembled from columns
 that meet these budgets, the three-column path takes at most
 1.94 + 2 x 1.4 + 2.94 + 3 x 0.03 = 7.77 ns, against 8.44 ns less 0.35 ns of
 skew between columns (8.09 ns), which leaves about 0.3 ns for the derate on

@@ -108,6 +108,7 @@ module cgra_context_unit
   assign copy = (load_step == 3'd6);
 
   // shadow register, one gated word per read
+  // the gated clocks run during reset, as in the register file
   logic [CONTEXT_WIDTH-1:0] shadow_context;
   logic [3:0]   shadow_clock;
   logic         active_clock;
@@ -115,7 +116,7 @@ module cgra_context_unit
   for (genvar w = 0; w < CONTEXT_WORDS; w++) begin : g_shadow_word
     cgra_clock_gate u_gate (
       .clock(clock),
-      .enable(load_step == 3'(w + 2)),
+      .enable(!reset_n || (load_step == 3'(w + 2))),
       .test_mode(test_mode),
       .gated_clock(shadow_clock[w])
     );
@@ -136,7 +137,7 @@ module cgra_context_unit
   // active register
   cgra_clock_gate u_active_gate (
     .clock(clock),
-    .enable(copy),
+    .enable(!reset_n || copy),
     .test_mode(test_mode),
     .gated_clock(active_clock)
   );

@@ -15,10 +15,12 @@ module cgra_regfile (
   logic [15:0] word_clock;
 
   // storage, one clock gate per word
+  // The word clocks also run while the reset is asserted, so that a word clears on a clock
+  // edge too. A simulation that starts with the reset already low sees no falling edge.
   for (genvar i = 0; i < 16; i++) begin : g_word
     cgra_clock_gate u_gate (
       .clock(clock),
-      .enable(write_enable && (write_address == 4'(i))),
+      .enable(!reset_n || (write_enable && (write_address == 4'(i)))),
       .test_mode(test_mode),
       .gated_clock(word_clock[i])
     );
