@@ -200,8 +200,17 @@ foreach {clock count from to} $scan_chains {
         # the end: a block's scan input, or an output port behind a buffer, or behind an AND with test_mode
         if {[string first / $sink] >= 0} {
             set pin [$block findITerm $sink]
+            set tied [$pin getNet]
             $pin disconnect
             $pin connect $net
+            # a tie cell left without loads goes too
+            if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
+                set driver [lindex [$tied getITerms] 0]
+                if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [$driver getInst]
+                    odb::dbNet_destroy $tied
+                }
+            }
         } else {
             set gated [expr {[lsearch -exact $scan_gated_outputs $sink] >= 0}]
             set port_net [free_port $sink]

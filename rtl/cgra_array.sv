@@ -334,7 +334,9 @@ module cgra_array
   end
 
   // columns west to east, outer lanes tied off or open
-  assign chain[0] = scan_in[COLUMN_SCAN_CHAINS-1:0];
+  // The first column's chains continue the array's own, which are stitched after placement,
+  // so its scan inputs are low here as the gated chain ends keep them outside shift.
+  assign chain[0] = '0;
 
   cgra_column u_column_0 (
     .core_clk      (core_clk),
