@@ -114,7 +114,9 @@ $(COLUMN)/5_3_post.inputs: $(COLUMN)/5_2_route.odb flow/post_route.tcl $(COLUMN_
 	$(stamp)
 $(COLUMN)/5_4_eco.inputs: $(COLUMN)/5_3_post.odb flow/column/eco.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
-$(COLUMN)/final.inputs: $(COLUMN)/5_4_eco.odb flow/final.tcl $(COLUMN_SETUP) FORCE
+$(COLUMN)/5_5_eco.inputs: $(COLUMN)/5_4_eco.odb flow/column/eco.tcl $(COLUMN_SETUP) FORCE
+	$(stamp)
+$(COLUMN)/final.inputs: $(COLUMN)/5_5_eco.odb flow/final.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
 
 $(COLUMN)/5_1_grt.odb: $(COLUMN)/5_1_grt.inputs
@@ -128,12 +130,17 @@ $(COLUMN)/5_3_post.odb: $(COLUMN)/5_3_post.inputs
 $(COLUMN)/5_4_eco.odb: $(COLUMN)/5_4_eco.inputs
 	$(call openroad,flow/column/eco.tcl,$(COLUMN)/logs/5_4_extract.log,STEP=extract)
 	$(call openroad,flow/column/eco.tcl,$(COLUMN)/logs/5_4_eco.log,STEP=repair)
+# a second round, on the wires of the first: a buffer that the first round's repair added
+# was routed long and drove a cell over a nanosecond of slew
+$(COLUMN)/5_5_eco.odb: $(COLUMN)/5_5_eco.inputs
+	$(call openroad,flow/column/eco.tcl,$(COLUMN)/logs/5_5_extract.log,STEP=extract INPUT=5_4_eco OUTPUT=5_5_eco)
+	$(call openroad,flow/column/eco.tcl,$(COLUMN)/logs/5_5_eco.log,STEP=repair INPUT=5_4_eco OUTPUT=5_5_eco)
 $(COLUMN)/final.odb: $(COLUMN)/final.inputs
-	$(call openroad,flow/final.tcl,$(COLUMN)/logs/6_final.log,LEVEL=column SOURCE=5_4_eco)
+	$(call openroad,flow/final.tcl,$(COLUMN)/logs/6_final.log,LEVEL=column SOURCE=5_5_eco)
 $(COLUMN)/final.gds: $(COLUMN)/final.odb
 	$(call stream,$(COLUMN),cgra_column,$(SRAM_GDS))
 
-route-column: $(COLUMN)/5_4_eco.odb
+route-column: $(COLUMN)/5_5_eco.odb
 final-column: $(COLUMN)/final.gds
 
 # column views from the routed column, each timing view in a session of its own
@@ -324,10 +331,14 @@ flat-timing: own-views
 		grep -E "^(note|flat|FAIL|PASS)" $$log || tail -5 $$log; \
 	done; done; exit $$failed
 
+# the per-port table of each mode, each in a session of its own
 port-table: own-views
 	@mkdir -p $(OWN)/logs
-	@status=0; CORNER=slow MODE=func sta -no_init -exit scripts/port_table.tcl > $(OWN)/logs/port_table.log 2>&1 || status=1; \
-		grep -E "^(note|mean|table|FAIL|PASS)" $(OWN)/logs/port_table.log || tail -5 $(OWN)/logs/port_table.log; exit $$status
+	@failed=0; for mode in func shift; do \
+		log=$(OWN)/logs/port_table_$$mode.log; \
+		CORNER=slow MODE=$$mode sta -no_init -exit scripts/port_table.tcl > $$log 2>&1 || failed=1; \
+		grep -E "^(note|mean|table|FAIL|PASS)" $$log || tail -5 $$log; \
+	done; exit $$failed
 
 clock-tree: own-views
 	@mkdir -p $(OWN)/logs
@@ -398,6 +409,8 @@ own-checks-bad: own-views own-views-placed
 		REPORTS=$(OWN)/bad sta -no_init -exit scripts/flat_timing.tcl)
 	$(call refuse,port-table,rows outside the budget,CORNER=slow MODE=func COLUMN_SDC=tests/cases/column_tight.sdc \
 		TABLE=$(OWN)/bad/port_table.rst sta -no_init -exit scripts/port_table.tcl)
+	$(call refuse,port-table-shift,rows outside the budget,CORNER=slow MODE=shift COLUMN_SDC=tests/cases/column_shift_tight.sdc \
+		TABLE=$(OWN)/bad/port_table_shift.rst sta -no_init -exit scripts/port_table.tcl)
 	$(call refuse,clock-tree,no clock tree to measure,CORNER=slow MODE=func VIEWS=$(OWN)/views_placed sta -no_init -exit scripts/clock_tree.tcl)
 	@$(PYTHON_EXE) tests/cases/tm2_close.py $(OWN)/bad/tm2_close.gds
 	$(call refuse,tm2-spacing,runs closer than,$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN)/bad/tm2_close.gds)

@@ -32,14 +32,15 @@ set_output_delay {*}$outside -min 0.0 $lane_outputs
 # so its bound is the input delay plus the 1.4 ns feedthrough plus the output delay.
 # The check also adds the clock arrival at the input delay's reference pin, but not the one of
 # the output delay, so on a built tree the bound carries that arrival too (the latest of the
-# corners loaded, none before the tree).
+# corners loaded, none before the tree). It also takes off the 0.26 ns setup uncertainty, which
+# the transfer's budget already holds once, so the bound carries that as well.
 set lane_arrival 0.0
 if {[lsearch -exact $outside -reference_pin] >= 0} {
     set lane_arrival [get_property [lindex $outside end] arrival_max_rise]
 }
-set_max_delay [expr {13.4 + $lane_arrival}] -from [get_ports {win_w_in[*]}] -to [get_ports {win_e_out[*]}]
+set_max_delay [expr {13.4 + 0.26 + $lane_arrival}] -from [get_ports {win_w_in[*]}] -to [get_ports {win_e_out[*]}]
 # the same sum for the westbound feedthrough
-set_max_delay [expr {13.4 + $lane_arrival}] -from [get_ports {win_e_in[*]}] -to [get_ports {win_w_out[*]}]
+set_max_delay [expr {13.4 + 0.26 + $lane_arrival}] -from [get_ports {win_e_in[*]}] -to [get_ports {win_w_out[*]}]
 
 # South edge, second budget set: the first set gave each side half of the usable period
 # (4.22 ns). The per-port table of the first flat extracted run (the four instances in the

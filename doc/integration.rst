@@ -22,7 +22,9 @@ Hand-off views
      - ``make final-array`` (``build/array/final.gds``)
    * - Column abstract (LEF) and Liberty at slow, typical and fast
      - ``make views-column``, each timing view written in an OpenROAD session
-       with one corner loaded
+       with one corner loaded. The LEF gives each input pin the gate area of
+       the cells behind it and each output the diffusion area of its driver,
+       so that antenna repair at the array sees the column's gates
    * - Netlists and SPEF of both levels
      - ``make layout`` (``build/column/final.v``, ``build/array/final.v`` and
        their SPEF)

@@ -7,6 +7,54 @@ read_kit_lefs
 if {$view eq "lef"} {
     read_db $build/final.odb
     write_abstract_lef -bloat_occupied_layers $build/$design.lef
+
+    # The abstract has no antenna values, so the array's antenna repair would not see the gates
+    # behind the pins. Each input pin gets the gate area of the cell inputs on its net, and each
+    # output the diffusion area of its driver, as the kit's LEFs give them.
+    set areas {}
+    foreach file [concat $kit_cells/lef/sg13g2_stdcell.lef [lmap master $sram_masters {set _ $kit_srams/lef/$master.lef}]] {
+        set handle [open $file]
+        set macro ""
+        set pin ""
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^\s*MACRO (\S+)} $line -> macro] || [regexp {^\s*PIN (\S+)} $line -> pin]} continue
+            if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA ([\d.]+)} $line -> kind value]} {
+                dict set areas $macro/$pin/$kind $value
+            }
+        }
+        close $handle
+    }
+    set values {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set kind [expr {[$bterm getIoType] eq "INPUT" ? "GATE" : "DIFF"}]
+        set sum 0.0
+        foreach iterm [$net getITerms] {
+            if {($kind eq "GATE") != [$iterm isInputSignal]} continue
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]/$kind
+            if {[dict exists $areas $key]} {
+                set sum [expr {$sum + [dict get $areas $key]}]
+            }
+        }
+        if {$sum > 0.0} {
+            dict set values [$bterm getName] [format "    ANTENNA%sAREA %.4f LAYER Metal1 ;" $kind $sum]
+        }
+    }
+    set handle [open $build/$design.lef]
+    set lines [split [read $handle] \n]
+    close $handle
+    set handle [open $build/$design.lef w]
+    set pin ""
+    foreach line $lines {
+        regexp {^\s*PIN (\S+)} $line -> pin
+        puts $handle $line
+        if {[regexp {^\s*USE SIGNAL ;} $line] && [dict exists $values $pin]} {
+            puts $handle [dict get $values $pin]
+        }
+    }
+    close $handle
+    puts "abstract: antenna areas on [dict size $values] pins"
     exit
 }
 

@@ -3,8 +3,9 @@ source flow/lib/reports.tcl
 source flow/column/setup.tcl
 set_thread_count 8
 
-set input 5_3_post
-set output 5_4_eco
+# a round of its own reads the round before
+set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "5_3_post"}]
+set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "5_4_eco"}]
 read_kit_lefs $extra_lefs
 read_corners $corners $extra_libs
 read_db $build/$input.odb
