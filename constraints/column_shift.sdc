@@ -26,3 +26,7 @@ set_input_delay {*}$outside -max 16.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 16.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# The last column's chains reach the tester through the array's test-mode gates and the route
+# to its pins, which take 2 ns of the tester's budget, so the column's scan outputs leave them.
+set_output_delay {*}$outside -max 18.0 [get_ports {scan_out[*]}]

@@ -1,30 +1,47 @@
 source scripts/flat_session.tcl
 
-set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : "build/reports/port_table.rst"}]
+set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
+set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : "build/reports/port_table$suffix.rst"}]
 set unannotated [unannotated_nets]
 if {$unannotated} {
     puts "FAIL $unannotated loaded nets have no parasitics"
 }
 
 # budgets as the column constraint set states them
-set column_sdc [need [expr {[info exists ::env(COLUMN_SDC)] ? $::env(COLUMN_SDC) : "constraints/column_func.sdc"}]]
+set column_sdc [need [expr {[info exists ::env(COLUMN_SDC)] ? $::env(COLUMN_SDC) : "constraints/column_$mode.sdc"}]]
 if {$missing} {
     exit 1
 }
 set text [read [open $column_sdc]]
 regexp {create_clock -name core_clk -period (\S+)} $text -> period
 regexp {set_clock_uncertainty -setup (\S+)} $text -> uncertainty
+set clock_ports [regexp -all -inline -line {^create_clock .*\[get_ports (\w+)\]} $text]
+set clock_ports [lmap {-> port} $clock_ports {set port}]
+
+# A group is a port query, set to a variable or written into the delay command. Every
+# input or every output matches all ports of that direction, the clock aside.
+set query {\[(?:get_ports \{[^\}]*\}|all_inputs[^\]]*|all_outputs[^\]]*)\]}
+proc patterns_of {query} {
+    if {[regexp {^\[get_ports \{([^\}]*)\}\]$} $query -> patterns]} {
+        return [lmap pattern $patterns {string map {[ \\[ ] \\]} $pattern}]
+    }
+    return [list *]
+}
 set groups {}
-foreach {-> name patterns} [regexp -all -inline {set (\w+) \[get_ports \{([^\}]*)\}\]} $text] {
-    dict set groups $name [lmap pattern $patterns {string map {[ \\[ ] \\]} $pattern}]
+foreach {-> name value} [regexp -all -inline "set (\\w+) ($query)" $text] {
+    dict set groups $name [patterns_of $value]
 }
-set input_budget {}
-foreach {-> value name} [regexp -all -inline {set_input_delay \S+ -max (\S+) \$(\w+)} $text] {
-    dict set input_budget $name $value
-}
-set output_budget {}
-foreach {-> value name} [regexp -all -inline {set_output_delay \S+ -max (\S+) \$(\w+)} $text] {
-    dict set output_budget $name $value
+foreach direction {input output} {
+    set ${direction}_budget {}
+    foreach {-> value target} [regexp -all -inline "set_${direction}_delay \\S+ -max (\\S+) (\\\$\\w+|$query)" $text] {
+        if {[string index $target 0] eq "\$"} {
+            set name [string range $target 1 end]
+        } else {
+            set name $target
+            dict set groups $name [patterns_of $target]
+        }
+        dict set ${direction}_budget $name $value
+    }
 }
 set feedthrough {}
 # A bound may add the clock arrival at the reference pin (an expr), which an in-to-out
@@ -32,20 +49,22 @@ set feedthrough {}
 foreach {-> value from to} [regexp -all -inline {set_max_delay (?:\[expr \{)?([\d.]+)[^\n]*? -from \[get_ports \{(\w+)\[\*\]\}\] -to \[get_ports \{(\w+)\[\*\]\}\]} $text] {
     dict set feedthrough $from [list $to $value]
 }
-foreach name {lane_inputs lane_outputs south_inputs south_outputs test_inputs test_outputs} {
-    if {![dict exists $groups $name] || !([dict exists $input_budget $name] || [dict exists $output_budget $name])} {
-        puts "FAIL $column_sdc has no budget for $name"
-        exit 1
-    }
-}
-if {![info exists period] || ![info exists uncertainty] || [dict size $feedthrough] != 2} {
-    puts "FAIL $column_sdc lacks the clock, its uncertainty or the feedthrough bounds"
+set bounds [llength [regexp -all -inline -line {^set_max_delay } $text]]
+if {![info exists period] || ![info exists uncertainty] || [dict size $feedthrough] != $bounds} {
+    puts "FAIL $column_sdc lacks the clock or its uncertainty, or a set_max_delay other than from bus to bus"
     exit 1
+}
+if {!$bounds} {
+    puts "note: $column_sdc bounds no feedthrough of its own, so a forwarded lane is held to the two port budgets"
 }
 
 proc group_of {port direction} {
-    foreach name [dict keys $::groups] {
-        if {![string match *_${direction}s $name]} continue
+    if {$port in $::clock_ports} {
+        return ""
+    }
+    # a later delay on a port replaces an earlier one, as in the constraint set
+    foreach name [lreverse [dict keys [set ::${direction}_budget]]] {
+        if {![dict exists $::groups $name]} continue
         foreach pattern [dict get $::groups $name] {
             if {[string match $pattern $port]} {
                 return $name
@@ -53,6 +72,19 @@ proc group_of {port direction} {
         }
     }
     return ""
+}
+
+# every port but the clock needs a budget
+set unbudgeted {}
+foreach pin [get_pins [lindex $columns 0]/*] {
+    set port [string range [get_full_name $pin] [string length [lindex $columns 0]/] end]
+    if {$port ni $clock_ports && [group_of $port [get_property $pin direction]] eq ""} {
+        lappend unbudgeted [regsub {\[\d+\]$} $port {}]
+    }
+}
+if {[llength $unbudgeted]} {
+    puts "FAIL $column_sdc has no budget for [join [lsort -unique $unbudgeted] {, }]"
+    exit 1
 }
 
 # mean clock arrival at each column's registers
@@ -200,8 +232,6 @@ proc note_row {port class limit value where status} {
 }
 
 set forwarded {}
-set required_lane [expr {$period - $uncertainty - [dict get $output_budget lane_outputs]}]
-set required_south [expr {$period - $uncertainty - [dict get $output_budget south_outputs]}]
 foreach column $columns {
     foreach hier_pin [get_pins $column/*] {
         set port [string range [get_full_name $hier_pin] [string length $column/] end]
@@ -211,7 +241,7 @@ foreach column $columns {
         if {$direction eq "input"} {
             set group [group_of $port input]
             if {$group eq ""} continue
-            set class [expr {$group eq "lane_inputs" ? "lane input to a register" : "south-edge input"}]
+            set class [expr {[string match win_* $port] ? "lane input to a register" : "south-edge input"}]
             set limit [list "at most" [dict get $input_budget $group]]
             set loads [lmap pin $inside {expr {[get_property $pin direction] eq "input" ? $pin : [continue]}}]
             set times [lmap pin $loads {pin_time $pin arrival}]
@@ -225,7 +255,7 @@ foreach column $columns {
             # the lane forwarded to the far edge
             if {[regexp {^(\w+)\[(\d+)\]$} $port -> base bit] && [dict exists $feedthrough $base]} {
                 lassign [dict get $feedthrough $base] to total
-                set bound [expr {$total - [dict get $input_budget lane_inputs] - [dict get $output_budget lane_outputs]}]
+                set bound [expr {$total - [dict get $input_budget $group] - [dict get $output_budget [group_of $to\[$bit\] output]]}]
                 set class "lane feedthrough to $to"
                 lassign [port_sides $column $to\[$bit\]] far_inside far_outside
                 set drivers [lmap pin $far_inside {expr {[get_property $pin direction] eq "output" ? $pin : [continue]}}]
@@ -242,13 +272,8 @@ foreach column $columns {
         } else {
             set group [group_of $port output]
             if {$group eq ""} continue
-            if {$group eq "lane_outputs"} {
-                set class "register to lane output"
-                set limit [list "at least" $required_lane]
-            } else {
-                set class "south-edge output"
-                set limit [list "at least" $required_south]
-            }
+            set class [expr {[string match win_* $port] ? "register to lane output" : "south-edge output"}]
+            set limit [list "at least" [expr {$period - $uncertainty - [dict get $output_budget $group]}]]
             set drivers [lmap pin $inside {expr {[get_property $pin direction] eq "output" ? $pin : [continue]}}]
             set times [lmap pin $drivers {pin_time $pin required}]
             set times [lsearch -all -inline -not $times ""]
