@@ -97,7 +97,7 @@ proc trunk_buffer {x y input} {
 }
 
 # buffers along the upright leg first and then the level one, the last at the end point
-proc trunk_arm {from to input} {
+proc trunk_arm {from to input {make trunk_buffer}} {
     global clock_trunk_spacing
     lassign $from x0 y0
     lassign $to x1 y1
@@ -112,7 +112,7 @@ proc trunk_arm {from to input} {
             set rest [expr {$along - abs($y1 - $y0)}]
             set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
         }
-        set net [trunk_buffer {*}$point $net]
+        set net [$make {*}$point $net]
     }
     return $net
 }
@@ -219,6 +219,68 @@ foreach macro [macros_of $buffer_master] {
     puts [format "clock: %s clocked %.3f ns later by %d buffers" [$macro getName] \
         [expr {[get_property $pin arrival_max_rise] - $start}] $added]
 }
+
+# The placer's buffers carried the core reset copy to the columns along a chain of small
+# cells, over 3 ns from the copy to the far column in sign-off's extraction against the south
+# input budget, because the path has slack to spare. A strong buffer beside the copy's bypass
+# multiplexer takes its loads, and the columns get an H of their own below the clock's.
+proc reset_buffer {x y input} {
+    global block reset_index clock_trunk_cell
+    set name reset_trunk_$reset_index
+    incr reset_index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_cell] $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm X] connect $output
+    return $output
+}
+set reset_index 0
+set driver [[[[lindex $columns 0] findITerm core_rst_n] getNet] getFirstOutput]
+while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+}
+set copy_net [$driver getNet]
+set copy_loads [lsearch -all -inline -not [$copy_net getITerms] $driver]
+lassign [[$driver getInst] getLocation] x y
+set root [reset_buffer [to_um $x] [to_um $y] $copy_net]
+foreach iterm $copy_loads {
+    $iterm disconnect
+    $iterm connect $root
+}
+set pins {}
+foreach column $columns {
+    set box [[$column findITerm core_rst_n] getBBox]
+    lappend pins [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [$box yMin]]]
+}
+set reset_y [expr {[lindex $pins 0 1] - 2 * $clock_trunk_drop}]
+set left_x [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2}]
+set right_x [expr {([lindex $pins 2 0] + [lindex $pins 3 0]) / 2}]
+set middle_x [expr {($left_x + $right_x) / 2}]
+set middle [trunk_arm [list [to_um $x] [to_um $y]] [list $middle_x $reset_y] $root reset_buffer]
+set arms [lmap side_x [list $left_x $right_x] {trunk_arm [list $middle_x $reset_y] [list $side_x $reset_y] $middle reset_buffer}]
+set index 0
+foreach column $columns pin $pins {
+    set side_x [expr {$index < 2 ? $left_x : $right_x}]
+    set leaf [trunk_arm [list $side_x $reset_y] [list [lindex $pin 0] $reset_y] [lindex $arms [expr {$index / 2}]] reset_buffer]
+    set iterm [$column findITerm core_rst_n]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    # a placement buffer left without loads goes, and the ones before it in turn
+    while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+        set inst [[lindex [$old getITerms] 0] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        set old $next
+    }
+    incr index
+}
+puts "clock: core reset copy [[$driver getInst] getName] drives the columns through $reset_index buffers"
+estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
