@@ -199,14 +199,16 @@ array's eight core chains and its ``reg_clk`` chain on the stitched netlists.
 The column placement report shows the feedthrough with -0.015 ns of slack
 against its bound.
 
-On the final layout of both levels, flat timing with sign-off's extraction
-meets setup and hold in both modes at the slow and fast corners, and the clock
-tree over both levels is within its insertion and skew budgets. The column
-budget was replaced once, after the first flat extracted run, and the
-per-port table of the final layout compares every port and path class of the
-four instances with the second set. It passes every row except the core reset
-of ``u_column_2``, which arrives 0.39 ns after its budget while the flat
-paths meet timing, so R1, R13 and S4 are covered with that one row listed as
-open. The column's own signoff run shows one lane feedthrough 0.030 ns over
-its path-delay bound, because the timer takes the clock uncertainty off that
-bound (see the pending list).
+On the final layout of the third pass, flat timing with sign-off's extraction
+meets setup and hold in both modes at the slow and fast corners (func setup
++0.096 ns at slow), and the clock tree over both levels is within its
+insertion and skew budgets. The column budget was replaced once, after the
+first flat extracted run, and the per-port table compares every port and path
+class of the four instances with the second set in func and with the tester's
+budget in shift. Every shift row passes. In func, five lane feedthroughs take
+up to 1.536 ns in context against 1.4 ns, because the lane port buffers stand
+up to 342 um inside the column and a neighbour's output buffer drives that
+wire, and ``ctx_switch_id`` reaches ``u_column_0`` 0.149 ns after its budget.
+The flat paths meet timing, so R1, R13 and S4 are covered with these six rows
+listed as open. The column's own signoff run meets its feedthrough bound,
+which now carries the clock uncertainty that the timer takes off it.

@@ -986,8 +986,9 @@ path took 2.9 + 2.8 + 3.9 + 0.09 = 9.7 ns against 8.44 ns.
      - 18 ns of 40 ns
      - register port on ``reg_clk``
    * - scan ports of both levels
-     - 16 ns of 40 ns in ``shift``
-     - tester
+     - 16 ns of 40 ns in ``shift``, 18 ns for the column's ``scan_out``
+     - tester; the last column's chains reach the array's pins through its
+       test-mode gates, which take 2 ns of the tester's budget
    * - ``reg_clk`` to ``core_clk`` crossings, reset inputs
      - set_max_delay 8.70 ns
      - synchronized or held stable by the handshake

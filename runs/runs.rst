@@ -168,3 +168,53 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - -
      - own_checks_second
+   * - Third pass to GDS
+     - column
+     - final, after two ECO rounds
+     - +0.008
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 383,248
+     - third_pass
+   * - Third full signoff
+     - column
+     - signoff (PASS)
+     - +0.015
+     - -
+     - +0.073
+     - 0
+     - 0
+     - 383,248
+     - column_signoff_3
+   * - Third pass to GDS
+     - array
+     - final, after two ECO rounds
+     - +0.182
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 231,365
+     - third_pass
+   * - Third full signoff
+     - array
+     - signoff (PASS)
+     - +0.361
+     - -
+     - +0.109
+     - 0
+     - 0
+     - 231,365
+     - array_signoff_3
+   * - Own checks, third pass
+     - both
+     - final
+     - +0.096
+     - 0
+     - +0.045
+     - 0
+     - -
+     - -
+     - own_checks_third

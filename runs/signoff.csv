@@ -4,35 +4,35 @@ array,bench_dpu_count,4
 array,bench_macs_per_cycle,16
 array,bench_samples_in_per_cycle,1
 array,bench_samples_out_per_cycle,1
-array,cell_area_um2,229102
+array,cell_area_um2,231365
 array,core_area_um2,5.86076e+06
 array,die_area_um2,5.95404e+06
 array,excepted_endpoints,344
 array,exceptions,16
-array,hold_slack_ns,0.065206
+array,hold_slack_ns,0.108733
 array,macs_per_cycle_margin,0
 array,max_delays_ns,8.7
 array,period_ns,8.7
-array,power_mw,129.672
-array,setup_slack_ns,0.323596
+array,power_mw,129.993
+array,setup_slack_ns,0.361163
 array,synth_cells,7426
 array,timed_endpoints,10628
-array,wire_length_um,1.39858e+06
+array,wire_length_um,1.40165e+06
 column,bench_cycles,3447
 column,bench_dpu_count,4
 column,bench_macs_per_cycle,16
 column,bench_samples_in_per_cycle,1
 column,bench_samples_out_per_cycle,1
-column,cell_area_um2,387846
+column,cell_area_um2,383248
 column,core_area_um2,1.1144e+06
 column,die_area_um2,1.1376e+06
 column,excepted_endpoints,128
 column,exceptions,6
-column,hold_slack_ns,0.070624
-column,max_delays_ns,15.669
+column,hold_slack_ns,0.073185
+column,max_delays_ns,15.8243
 column,period_ns,8.7
-column,power_mw,24.9278
-column,setup_slack_ns,-0.029869
-column,synth_cells,20877
+column,power_mw,25.0242
+column,setup_slack_ns,0.015365
+column,synth_cells,20754
 column,timed_endpoints,11470
-column,wire_length_um,1.71466e+06
+column,wire_length_um,1.71976e+06

@@ -17,19 +17,24 @@ memory at the top and its operand bank pair at the southeast, the sample
 buffers and the program memory along the south edge, and the keep-out at the
 southeast corner.
 
-**Status: not signed off.** Both levels are synthesized, placed, given scan
-chains and clock trees, routed and taken to GDS at full size, and each has had
-a full `signoff` run on its final layout. The column passes every check but
-one lane feedthrough, 0.030 ns over its path-delay bound. The array meets setup, hold, electrical, clock, IR, DRC and LVS in its full run, and fails equivalence on the first column's eight scan inputs and two gate-level runs from one random start. Every
-open item stands in `signoff/pending` with its figure.
+**Status: both levels pass `signoff`.** Both levels are synthesized, placed,
+given scan chains and clock trees, routed and taken to GDS at full size. The
+full `signoff` runs of the third pass end in `SIGNOFF PASS` for the column
+(28 checks) and for the array (30 checks, `levels` among them), with DRC, LVS,
+equivalence and the gate-level runs from random starts. Two items of the
+project's own checks stay open in `signoff/pending` with their figures: six
+rows of the per-port table in func (five lane feedthroughs in context and one
+south-edge input, while flat timing meets them) and the die aspect.
 
 **RTL freeze** is declared at commit `cb3720f` (the column and array RTL at
 full size). From freeze on, coverage runs in CI, and an RTL change needs a
-reason from a report, a review or a failing test. The array's equivalence
-checks call for one such change, not yet made: the first column's scan inputs
-are to be tied low in the RTL, as the layout gives them in functional mode.
-The array's two failing gate-level runs may call for another once their cause
-is found.
+reason from a report, a review or a failing test. Two changes were made after
+freeze, each for a failing check of the second pass:
+
+| Change | Reason |
+|---|---|
+| The register-file and context word clocks run while the reset is asserted | the array's gate-level workload and regport runs failed from one random start, where the column reset started low and gave no falling edge; the RTL bench failed the same way from 6 of 40 random starts |
+| The first column's scan inputs are tied low in the array | the array's equiv and rtl checks found them driven from the `scan_in` ports, where the layout's gated chain ends hold them low outside shift |
 
 ## Targets and results
 
@@ -37,24 +42,25 @@ is found.
 |---|---|---|---|
 | Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run) |
 | DPU cells per column | 4 (3 to 5 accepted) | 4 | first synthesis |
-| Column cells | about 16,500 | 20,877 at synthesis, 28,069 placed | column signoff run, second pass |
-| Array top cells (own) | about 14,000 | 7,426 at synthesis, 12,514 placed; 90,924 over both levels | array signoff run |
-| Column utilization | 52% | 52.2% of the core at the floorplan (720 x 1,580 um), 62.6% after the tree and repair | floorplan check, column signoff run |
+| Column cells | about 16,500 | 20,754 at synthesis, 27,978 placed | column signoff run, third pass |
+| Array top cells (own) | about 14,000 | 7,426 at synthesis, 12,612 placed; 90,432 over both levels | array signoff run, third pass |
+| Column utilization | 52% | 52.2% of the core at the floorplan (720 x 1,580 um), 62.2% after the tree and repair | floorplan check, column signoff run |
 | Array top utilization | 50% | 49.6% (die 2,980 x 1,998 um) | floorplan check |
 | Die aspect | about 1.3:1 | 1.49:1 (open) | floorplan check |
 | Channels between columns | at most 20 um | 20 um | floorplan check |
-| Column setup, slow, extracted | met | -0.030 ns on one lane feedthrough (open); every register path met | column signoff run, second pass |
-| Column hold, fast, extracted | met | +0.071 ns | column signoff run, second pass |
-| Array setup and hold, extracted (columns by their views) | met | setup +0.324 ns at slow, hold +0.065 ns at fast | array signoff run, second pass |
-| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 2.027 ns and 0.177 ns at slow | own checks, second pass |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 4.128 ns and 0.213 ns at slow | own checks, second pass |
-| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.146 ns at slow, hold +0.017 ns at fast; shift met | own checks, second pass |
-| Column clock pin spread | at most 0.1 ns | 0.036 ns | own checks, second pass |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | own checks, second pass |
-| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.039%, array 0.051%, summed 0.05% | signoff runs, second pass |
-| Coverage | 90% of lines and branches | 98.7% and 98.1% | column signoff run, second pass |
-| Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 29 and 14 | signoff runs, second pass |
-| DRC and LVS | clean | column clean, array clean | signoff runs, second pass |
+| Column setup, slow, extracted | met | +0.015 ns | column signoff run, third pass |
+| Column hold, fast, extracted | met | +0.073 ns | column signoff run, third pass |
+| Array setup and hold, extracted (columns by their views) | met | setup +0.361 ns at slow, hold +0.109 ns at fast | array signoff run, third pass |
+| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 1.957 ns and 0.210 ns at slow | own checks, third pass |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 4.036 ns and 0.260 ns at slow | own checks, third pass |
+| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.096 ns at slow, hold +0.045 ns at fast; shift met | own checks, third pass |
+| Column port budgets in context | every port within its budget | func 35 of 41 rows (open), shift 33 of 33 | own checks, third pass |
+| Column clock pin spread | at most 0.1 ns | 0.050 ns | own checks, third pass |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | own checks, third pass |
+| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.062%, array 0.063%, summed 0.08% | signoff runs and own checks, third pass |
+| Coverage | 90% of lines and branches | column 98.7% and 98.1%, array 97.5% and 95.8% | signoff runs, third pass |
+| Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 30 and 16 | signoff runs, third pass |
+| DRC and LVS | clean | column clean, array clean | signoff runs, third pass |
 
 The run records are in `runs/`, each with the commit that adds it.
 `runs/signoff.csv` holds the figures of the last recorded full run of each
