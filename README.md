@@ -87,7 +87,7 @@ the floorplan check (and its run on a wrong setting, which must fail), and
 
 `make layout` takes both levels to GDS, and `make views-column` writes the
 column's abstract and its Liberty at slow, typical and fast. `make own-checks`
-runs the project's own checks (flat timing, the per-port table, the clock tree
+runs the project's own checks (flat timing, the per-port table in both modes, the clock tree
 over both levels, TopMetal2 spacing, the summed IR drop, the scan shift and
 the four-state reset simulations), and `make own-checks-bad` shows each of
 them failing on a bad input. `make antenna-strict` runs the array's GDS
