@@ -18,6 +18,15 @@ where the column's copy register drives 191 fF and then a ``sg13g2_buf_1`` at
 246 fF (1.15 and 1.21 ns). Flat timing meets both paths (func setup +0.096 ns
 at slow).
 
+A trial moved each lane port buffer to its pin after global placement and
+rebuilt the column to global routing, which is where such changes are judged.
+The column's own lane output paths then missed by 0.156 ns after repair at
+global route (``win_e_out[21]``), against -0.036 ns on a non-lane path without
+the move. The wire cost that the neighbour's output buffer carries in context
+moves into the column, so the lane split (L, F and C) leaves no room for it
+at this column width. The change was not kept. Closing these rows needs a new
+lane budget or faster hop logic.
+
 Functional mode
 ---------------
 
