@@ -82,3 +82,9 @@ min = 1.0
 [[goal]]
 figure = "bench_samples_out_per_cycle"
 min = 1.0
+
+# outline at the 50% starting utilization of the south band (2,980 x 1,998 um
+# measured), with room to reshape at the same area
+[[goal]]
+figure = "die_area_um2"
+max = 6020000

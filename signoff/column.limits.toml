@@ -22,3 +22,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline at the 52% starting utilization (720 x 1,580 um measured), with room
+# to reshape at the same area
+[[goal]]
+figure = "die_area_um2"
+max = 1150000
