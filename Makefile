@@ -64,7 +64,7 @@ $(COLUMN)/1_synth.v: $(COLUMN)/1_synth.inputs
 synth-column: $(COLUMN)/1_synth.v
 
 # column floorplan, scan flops and grid
-COLUMN_SETUP := flow/column/setup.tcl $(FLOW_LIB) constraints/column_func.sdc
+COLUMN_SETUP := flow/column/setup.tcl $(FLOW_LIB) flow/boundary.tcl constraints/column_func.sdc
 
 $(COLUMN)/2_floorplan.inputs: $(COLUMN)/1_synth.v flow/column/floorplan.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
@@ -172,7 +172,7 @@ $(ARRAY)/1_synth.v: $(ARRAY)/1_synth.inputs
 synth-array: $(ARRAY)/1_synth.v
 
 # array floorplan and placement on the column abstract
-ARRAY_SETUP := flow/array/setup.tcl $(FLOW_LIB) constraints/array_func.sdc $(COLUMN_VIEWS)
+ARRAY_SETUP := flow/array/setup.tcl $(FLOW_LIB) flow/boundary.tcl constraints/array_func.sdc flow/array/budgets.sdc $(COLUMN_VIEWS)
 
 $(ARRAY)/2_floorplan.inputs: $(ARRAY)/1_synth.v flow/array/floorplan.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)

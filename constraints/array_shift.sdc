@@ -15,6 +15,10 @@ set_case_analysis 1 [get_ports reg_rst_n]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# transition limits (specification, section Boundary conditions)
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.3 [get_clocks {core_clk reg_clk}]
+
 # tester driver and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -10,12 +10,19 @@ set_case_analysis 0 [get_ports test_mode]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# board driver and load
-# The abstract views are written without the driver, because the model would add its delay to every arc.
+# transition limits (specification, section Boundary conditions)
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.3 [get_clocks core_clk]
+
+# Every data input is driven by a sg13g2_buf_4 at the pin: the neighbour's lane output buffer
+# or the array's boundary buffer, whose own input the other side keeps within 1.0 ns.
+# Every output drives one such buffer beside the pin, 15 fF with the channel wire and room.
+# The abstract views are written without the drivers, because the model would add their delay to every arc.
 if {![info exists ::ideal_drive] || !$::ideal_drive} {
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports core_clk]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 1.0 -input_transition_fall 1.0 [all_inputs -no_clocks]
 }
-set_load 0.010 [all_outputs]
+set_load 0.015 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

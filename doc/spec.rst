@@ -1057,6 +1057,58 @@ The column constraints (``constraints/column_func.sdc``) and the column's
 sign-off configuration hold the second set. The per-port table compares
 each port and path class of every instance with it.
 
+Boundary conditions
+~~~~~~~~~~~~~~~~~~~
+
+The column is closed alone, so its constraint set states the boundary that
+its four instances see. Every data pin of the column has a ``sg13g2_buf_4``
+beside it on both sides of the edge. Inside the column these are its own
+port buffers, which stand at their pins. Outside they are the neighbour's
+port buffers across a lane channel, or the array's boundary buffers on the
+south edge. Each buffer is sized once and kept from repair, so the driving
+cell and the load of every pin are known before either level is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Item
+     - Value
+     - Derivation
+   * - driving cell of every data input
+     - ``sg13g2_buf_4``
+     - the cell on the other side of the pin
+   * - transition at that driver's input
+     - 1.0 ns
+     - the data transition limit, which the other side meets
+   * - load on every output
+     - 15 fF
+     - a ``sg13g2_buf_4`` input (3.5 fF at slow), the 20 um channel and the
+       pin stubs (about 6 fF), with about half again for growth
+   * - data transition limit, both levels
+     - 1.0 ns
+     - about a ninth of the 8.70 ns period, inside the 0.019 to 2.51 ns
+       that the kit's Liberty tables span, so no delay is read from the
+       widest table step
+   * - clock transition limit, both levels
+     - 0.3 ns
+     - the tree's own buffers meet it at slow, and sign-off holds clock
+       pins to 150 ps at typical
+
+The clock pin keeps a ``sg13g2_buf_4`` driver without an input transition.
+The column's timing views are written without drivers, because the model
+would add the driver's delay to every arc. On a lane, the port buffers at both
+pins leave only the hop multiplexer between them. It is placed on the lane's
+own height, so that a feedthrough is a straight buffered wire.
+
+The array holds its side of every column pin to the column's budget while it
+is built. An implementation-only constraint file bounds the path from the
+array's registers to each input boundary buffer's output by the input
+budget, and the path from each output boundary buffer's input to the array's
+registers by the output budget, both counted from the mean clock arrival at
+the array's registers. Sign-off and the per-port table read the array's
+constraint set without it.
+
 Clock budget
 ~~~~~~~~~~~~
 

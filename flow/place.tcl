@@ -20,6 +20,21 @@ switch $step {
         # every switching port gets its own buffer at the pin
         buffer_ports -inputs -outputs
 
+        # The lanes between neighbouring columns run pin to pin across the channel, with the
+        # columns' own port buffers at both ends, so neither placement nor repair buffers them.
+        if {[info exists column_master]} {
+            set channels {}
+            foreach net [[ord::get_db_block] getNets] {
+                set masters [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
+                set lanes [lmap iterm [$net getITerms] {string match win_* [[$iterm getMTerm] getName]}]
+                if {$masters eq [list $column_master] && $lanes eq {1 1} && ![llength [$net getBTerms]]} {
+                    $net setDoNotTouch 1
+                    lappend channels [$net getName]
+                }
+            }
+            puts "place: [llength $channels] lane nets between columns kept from repair"
+        }
+
         # Timing-driven placement runs virtual repairs, which have stopped on IHP (RSZ-2008), so the setup can turn it off.
         set options [list -density $place_density -pad_left 1 -pad_right 1]
         if {$timing_driven} {
@@ -27,8 +42,20 @@ switch $step {
         }
         global_placement {*}$options
 
+        if {[info exists boundary_cell]} {
+            source flow/boundary.tcl
+        }
+
         # scan chains by placement
         source flow/scan.tcl
+
+        # Registers fixed beside the SRAM pins are released once placed, so that the legalizer
+        # can shift their neighbours or them when repair upsizes one.
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
     }
     resize {
         # The scan enable is left free from here on, so that repair buffers its tree

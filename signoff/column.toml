@@ -75,10 +75,12 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# boundary conditions: a sg13g2_buf_4 on both sides of every data pin (specification, section
+# Boundary conditions)
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 15
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -265,6 +265,11 @@ foreach column $columns pin $pins {
     set side_x [expr {$index < 2 ? $left_x : $right_x}]
     set leaf [trunk_arm [list $side_x $reset_y] [list [lindex $pin 0] $reset_y] [lindex $arms [expr {$index / 2}]] reset_buffer]
     set iterm [$column findITerm core_rst_n]
+    # the column's boundary buffer stays between the H and the pin
+    set boundary [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match boundary_in_* [$boundary getName]]} {
+        set iterm [$boundary findITerm A]
+    }
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $leaf

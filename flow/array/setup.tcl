@@ -2,7 +2,7 @@ set design cgra_array
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set build $build_root/array
 set reports $build/reports
-set sdc_files {constraints/array_func.sdc}
+set sdc_files {constraints/array_func.sdc flow/array/budgets.sdc}
 set corners {slow fast}
 
 # views of the column
@@ -52,6 +52,10 @@ set channel_strap_width 3.0
 set channel_strap_spacing 2.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
+
+# boundary: a buffer at every column pin that the array's logic drives or loads
+set boundary_cell sg13g2_buf_4
+set boundary_skip {core_clk}
 
 # placement
 set place_density 0.55

@@ -32,6 +32,10 @@ set strap_pitch 60.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
+# boundary: lane port buffers at their pins
+set boundary_cell sg13g2_buf_4
+set boundary_ports {win_*}
+
 # placement
 set place_density 0.62
 set timing_driven 1

@@ -1,0 +1,52 @@
+# Implementation only, beside the array's constraint set: the array's side of each column pin is
+# held to the column's budget for that pin (specification, section Port budgets) while the array
+# is repaired. An input's bound ends at the boundary buffer's output beside the column pin and
+# counts from the mean clock arrival at the array's registers, as the column's input delay does.
+# An output's bound starts at the boundary buffer's input, which the timer accepts as an internal
+# start point (STA-1554), and ends at the array register's setup check, whose uncertainty the
+# column's own check already holds. Sign-off reads the array's constraint set without this file
+# and times each whole path through the column's view.
+source /opt/signoff/sdc.tcl
+set budget_reference [at_mean_arrival core_clk]
+set budget_arrival 0.0
+if {[lsearch -exact $budget_reference -reference_pin] >= 0} {
+    set budget_arrival [get_property [lindex $budget_reference end] arrival_max_rise]
+}
+
+# the column's budgets, by port
+set column_input_budgets {
+    scan_* 3.65
+    test_mode 3.65
+    * 3.2
+}
+set column_output_budgets {
+    scan_* 2.9
+    * 2.5
+}
+set budget_uncertainty 0.26
+foreach buffer [get_cells -quiet boundary_in_*] {
+    set column_pin ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]] {
+        if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "[get_full_name $buffer]/X"} {
+            set column_pin [get_full_name $pin]
+        }
+    }
+    set port [lindex [split $column_pin /] end]
+    foreach {pattern budget} $column_input_budgets {
+        if {[string match $pattern $port]} break
+    }
+    set_max_delay [expr {$budget + $budget_arrival}] -to [get_pins [get_full_name $buffer]/X]
+}
+
+foreach buffer [get_cells -quiet boundary_out_*] {
+    set port ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]] {
+        if {[get_property $pin direction] eq "output"} {
+            set port [lindex [split [get_full_name $pin] /] end]
+        }
+    }
+    foreach {pattern budget} $column_output_budgets {
+        if {[string match $pattern $port]} break
+    }
+    set_max_delay [expr {$budget - $budget_arrival + $budget_uncertainty}] -from [get_pins [get_full_name $buffer]/A]
+}
