@@ -304,7 +304,8 @@ PYTHON_EXE ?= python3
 level_dbs = $(wildcard $(foreach stage,final 5_5_eco 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
 newest_db = $(if $(call level_dbs,$(1)),$$(ls -t $(call level_dbs,$(1)) | head -1))
 
-.PHONY: own-views own-views-placed flat-timing port-table clock-tree tm2-spacing ir-sum antenna-strict scan-shift reset-x own-checks own-checks-bad
+.PHONY: own-views own-views-placed flat-timing port-table clock-tree tm2-spacing ir-sum antenna-strict scan-shift reset-x own-checks own-checks-bad \
+	cell-kinds cell-kinds-bad
 
 # Views are rewritten when the level's newest database is newer. The databases are no
 # prerequisites, so that a check never starts the flow.
@@ -383,6 +384,15 @@ reset-x:
 
 own-checks: flat-timing port-table clock-tree tm2-spacing ir-sum scan-shift reset-x
 
+# cells of each level at synthesis and those added after it, by kind and by the stage that added them
+cell-kinds:
+	@mkdir -p $(OWN)/logs
+	@failed=0; for level in column array; do \
+		log=$(OWN)/logs/cell_kinds_$$level.log; \
+		LEVEL=$$level DIRECTORY=$(BUILD)/$$level openroad -exit -no_init -log $$log scripts/cell_kinds.tcl > /dev/null || failed=1; \
+		grep -E "^(cells|stage|kind|step|path|unclassified|\[ERROR)" $$log || tail -5 $$log; \
+	done; exit $$failed
+
 # Each check must refuse a bad input: no SDC, a column without parasitics, budgets that
 # no column meets, a design without a clock tree, wide TopMetal2 lines 3 um apart, drops
 # over the rail budget, a chain that does not shift and an output that reset leaves unknown.
@@ -402,7 +412,20 @@ own-views-placed:
 	$(call views,column,$(OWN)/views_placed)
 	$(call views,array,$(OWN)/views_placed)
 
-own-checks-bad: own-views own-views-placed
+# The cell report must refuse a column without its clock tree database, and one whose clock
+# tree database is the placement's, so that the tree's cells first appear at global routing.
+cell-kinds-bad:
+	@mkdir -p $(OWN)/bad/cells_missing $(OWN)/bad/cells_stale
+	@for file in $(BUILD)/column/1_synth.v $(BUILD)/column/1_synth.stat.rpt $(BUILD)/column/*.odb; do \
+		ln -sf $$(realpath $$file) $(OWN)/bad/cells_missing/; \
+		ln -sf $$(realpath $$file) $(OWN)/bad/cells_stale/; \
+	done
+	@rm -f $(OWN)/bad/cells_missing/4_cts.odb
+	@ln -sf $$(realpath $(BUILD)/column/3_place.odb) $(OWN)/bad/cells_stale/4_cts.odb
+	$(call refuse,cell-kinds-missing,no database,LEVEL=column DIRECTORY=$(OWN)/bad/cells_missing openroad -exit -no_init scripts/cell_kinds.tcl)
+	$(call refuse,cell-kinds-stale,match no rule,LEVEL=column DIRECTORY=$(OWN)/bad/cells_stale openroad -exit -no_init scripts/cell_kinds.tcl)
+
+own-checks-bad: own-views own-views-placed cell-kinds-bad
 	@mkdir -p $(OWN)/bad
 	$(call refuse,flat-timing-sdc,missing constraints/array_none.sdc,CORNER=slow MODE=none sta -no_init -exit scripts/flat_timing.tcl)
 	$(call refuse,flat-timing-spef,loaded nets have no parasitics,CORNER=slow MODE=func COLUMN_SPEF=tests/cases/flat_empty.spef \

@@ -41,7 +41,8 @@ Levels
      - 2 sample buffers, 1 program memory
      - ``array``
 
-The cell counts are estimates before synthesis. The number of DPU cells per
+The cell counts are estimates before synthesis, and the counts measured on
+the layout are given under Measured cell counts. The number of DPU cells per
 column is ``DPU_COUNT`` in the package ``cgra_pkg``. It is planned at 4, may be
 set from 3 to 5 after trial synthesis, and is changed only in the package,
 never by a parameter at an instance. The array performs four times
@@ -910,6 +911,52 @@ targets fix the column and band heights while the column width is fixed by the
 context memory. The south pins of ``u_column_3`` still lie west of the
 keep-out, so its crossbar route runs straight north, and the ``so_`` output
 registers fill the rows between the keep-out and the column.
+
+Measured cell counts
+~~~~~~~~~~~~~~~~~~~~
+
+The planned counts of the levels table are replaced by those of the third
+layout pass, counted by kind in the run record Cell kinds of the third pass.
+A count is of placed standard cells without fill, antenna diodes included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Planned
+     - Synthesis
+     - Added in layout
+     - Placed
+   * - Column
+     - 16,500
+     - 20,754
+     - 7,224
+     - 27,978
+   * - Array top's own cells
+     - 14,000
+     - 7,426
+     - 5,186
+     - 12,612
+
+``DPU_COUNT`` stays at 4. The throughput of 16 multiply-accumulates and one
+sample in and out per cycle needs four DPUs in each of the four columns, and 3
+would give 12 MACs per cycle. No function is added to the array top to reach
+its estimate, and none is taken from the column to meet its own. The column
+is over its estimate already at synthesis. The outlines were sized from the
+synthesized area and are locked, and the third pass was placed and routed in
+them.
+
+Most of the cells added in layout follow rules that hold in context as well.
+These are the Liberty fanout limit of 8, which sign-off applies to every net
+(725 column nets are over it at the floorplan and need at least 2,410
+buffers, with the scan enable tree on top), a tie cell beside every tied
+pin, the clock tree with its balance buffers, and the buffer that sign-off
+requires at every switching port. The column's constraints are more
+pessimistic than its context only in the minimum input delay of 0.0 ns,
+which accounts for at most the 28 hold buffers on paths from an input port.
+The driving cell and the 10 fF load on the ports reach no further than the
+port buffers.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -93,7 +93,10 @@ the four-state reset simulations), and `make own-checks-bad` shows each of
 them failing on a bad input. `make antenna-strict` runs the array's GDS
 through a stricter copy of the kit's antenna deck, made at run time, which
 counts a diode only where it is joined at or below the metal being etched
-(about 25 minutes). `make signoff` rebuilds both levels and runs `signoff` on
+(about 25 minutes). `make cell-kinds` counts the cells of both levels at
+synthesis and those that each layout stage added, by kind, and
+`make cell-kinds-bad` shows it failing on a missing and a stale database.
+`make signoff` rebuilds both levels and runs `signoff` on
 each and then the own checks; it runs outside CI. Each stage saves a database under `build/` and
 reruns only when the content of one of its inputs changes.
 
