@@ -420,3 +420,5 @@ own-checks-bad: own-views own-views-placed
 		|| { echo "scan-shift refused the whole chains that its bad input breaks"; tail -5 $(OWN)/bad/scan-whole.log; exit 1; }
 	$(call refuse,scan-shift,wrong bits,python3 tests/scan/scan_shift.py --top scan_case --work $(OWN)/bad/scan tests/cases/scan_broken.v)
 	$(call refuse,reset-x,unknown control output,tests/reset/run.sh $(OWN)/bad/reset rtl/cgra_pkg.sv tests/cases/reset_x_array.sv)
+
+include flow/handoff.mk

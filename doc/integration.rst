@@ -12,30 +12,70 @@ Villarrica-CGRA specification.
 Hand-off views
 --------------
 
+``make handoff`` writes every view into ``build/handoff`` from the final
+layout of both levels and reads each one back. A view that does not read back
+fails the target.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 26 34 40
 
    * - View
-     - Made by
-   * - GDS of the array
-     - ``make final-array`` (``build/array/final.gds``)
-   * - Column abstract (LEF) and Liberty at slow, typical and fast
-     - ``make views-column``, each timing view written in an OpenROAD session
-       with one corner loaded. The LEF gives each input pin the gate area of
-       the cells behind it and each output the diffusion area of its driver,
-       so that antenna repair at the array sees the column's gates
-   * - Netlists and SPEF of both levels
-     - ``make layout`` (``build/column/final.v``, ``build/array/final.v`` and
-       their SPEF)
-   * - Constraints
-     - ``constraints/array_func.sdc`` and ``constraints/array_shift.sdc`` for
-       the array, and the one column constraint set
-       ``constraints/column_func.sdc`` and ``constraints/column_shift.sdc``
-       for all four instances
-   * - Column port budgets
-     - the specification, section Port budgets, and the per-port table written
-       by ``make port-table``
+     - File
+     - Read back
+   * - GDS of the array with the columns merged in
+     - ``cgra_array.gds``
+     - KLayout: one top cell ``cgra_array`` with four ``cgra_column``
+       instances
+   * - Column abstract
+     - ``cgra_column.lef``
+     - OpenROAD on the kit's technology LEF, with an antenna gate area on
+       the inputs
+   * - Column Liberty at slow, typical and fast
+     - ``cgra_column_slow.lib``, ``cgra_column_typ.lib``,
+       ``cgra_column_fast.lib``
+     - OpenROAD, with a port for every pin of the abstract
+   * - Netlists with scan
+     - ``cgra_column.v``, ``cgra_array.v``
+     - OpenSTA, linked under every SDC of the level
+   * - Parasitics at slow, typical and fast
+     - ``cgra_column_CORNER.spef``, ``cgra_array_CORNER.spef``
+     - OpenSTA, with every loaded net annotated
+   * - Constraints for each level, mode and corner
+     - ``cgra_LEVEL_MODE_CORNER.sdc``
+     - OpenSTA on the netlist and SPEF, with no unmatched object, a clean
+       ``check_setup`` and every port at the slack it has on the layout
+   * - Column port budgets, both sets, and the per-port table of the four
+       instances in both modes
+     - ``budgets/column_budgets.rst``, ``budgets/port_table_func.rst``,
+       ``budgets/port_table_shift.rst``
+     - not read back
+   * - Flat timing across both levels at slow and fast, setup and hold
+     - ``timing/flat_MODE_CORNER.rpt``
+     - not read back
+
+The LEF and Liberty views are copies of those that ``make views-column``
+writes, each timing view in an OpenROAD session with one corner loaded. The
+LEF gives each input pin the gate area of the cells behind it and each output
+the diffusion area of its driver, so that antenna repair at the array sees
+the column's gates.
+
+The SPEF is one extraction of each level with the kit's rules, written at
+every corner with the flow's capacitance spread (1.12 times nominal at slow,
+0.88 at fast). The array's SPEF holds its own nets, and the column's SPEF is
+read under each of ``u_column_0`` to ``u_column_3``. The array's constraints
+time the columns by their Liberty view and name no object inside them.
+
+The project's constraints count each port delay from the mean clock arrival
+at the level's registers by a reference register pin, which needs a helper
+outside the repository. The hand-off constraints are written out by OpenSTA
+with that arrival added to every input delay and taken off every output
+delay, late for ``-max`` and early for ``-min``, so a file holds the
+arrivals of one corner, and its header lists them. A path-delay bound between
+lane ports does not add the output side's arrival, so the column's
+feedthrough bound comes out as the plain sum of 13.66 ns. The per-port table
+and flat timing are added whether they meet their limits or not, and their
+misses are those listed in ``signoff/pending``.
 
 Nothing in ``build/`` is committed. Every view is rebuilt from the checkout by
 ``make``.

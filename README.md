@@ -86,7 +86,23 @@ the floorplan check (and its run on a wrong setting, which must fail), and
 `signoff run --early` on the placed column and the synthesized array.
 
 `make layout` takes both levels to GDS, and `make views-column` writes the
-column's abstract and its Liberty at slow, typical and fast. `make own-checks`
+column's abstract and its Liberty at slow, typical and fast.
+
+`make handoff` writes the views that chip integration takes into
+`build/handoff`, from the final layout of both levels, which it builds first
+where it is missing. They are the array's GDS with the columns merged in, the
+column's abstract with its antenna areas and its Liberty at slow, typical and
+fast, the netlists of both levels with scan, SPEF of both levels at the three
+extraction corners, and constraints for each level, mode and corner. The
+constraints are written out by the timer with every port delay resolved to a
+number, so they source no file. The column's budget table with both sets, the
+per-port table in both modes and the flat timing reports at slow and fast are
+added whether they meet their limits or not. Every view is read back: the LEF
+and Liberty by OpenROAD, each SDC by OpenSTA on the netlist and SPEF, where no
+object may be unmatched, `check_setup` must be clean and every port must keep
+the slack that it has on the layout, and the GDS by KLayout. `make
+handoff-bad` shows each read-back failing on a bad input. On the third-pass
+layout, `make -j4 handoff` took 4 minutes. `make own-checks`
 runs the project's own checks (flat timing, the per-port table in both modes, the clock tree
 over both levels, TopMetal2 spacing, the summed IR drop, the scan shift and
 the four-state reset simulations), and `make own-checks-bad` shows each of
@@ -109,7 +125,7 @@ colon.
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated cases |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | synthesis and OpenROAD scripts, with setup, floorplan, clock and ECO files per level |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the hand-off scripts |
 | `signoff/` | `signoff` configurations, the locked limits and the pending list |
 | `designs/` | design descriptions of both levels |
 | `doc/` | specification, interface, design review |
