@@ -1145,8 +1145,9 @@ cell and the load of every pin are known before either level is built.
 The clock pin keeps a ``sg13g2_buf_4`` driver without an input transition.
 The column's timing views are written without drivers, because the model
 would add the driver's delay to every arc. On a lane, the port buffers at both
-pins leave only the hop multiplexer between them. It is placed on the lane's
-own height, so that a feedthrough is a straight buffered wire.
+pins leave only the hop multiplexer between them. Its own cell is weak, so it
+is placed at the lane's height beside the output buffer, and the input
+buffer drives the straight wire across the column.
 
 The array holds its side of every column pin to the column's budget while it
 is built. An implementation-only constraint file bounds the path from the

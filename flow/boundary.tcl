@@ -21,6 +21,8 @@ set boundary_kept {}
 if {$::env(LEVEL) eq "column"} {
     set moved 0
     set hops 0
+    set removed 0
+    set gates 0
     foreach bterm [$block getBTerms] {
         if {![string match $boundary_ports [$bterm getName]]} continue
         set net [$bterm getNet]
@@ -42,14 +44,37 @@ if {$::env(LEVEL) eq "column"} {
         # The hop's own cell is weak, so it stands beside the output buffer and the lane input's
         # buffer drives the wire across the column.
         if {[$bterm getIoType] eq "OUTPUT"} {
+            # buffers that placement put between the hop and the output buffer go first
+            set chain {}
             set hop [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+            while {[string match sg13g2_buf_* [[$hop getMaster] getName]]} {
+                lappend chain [$hop getName]
+                set hop [[[[$hop findITerm A] getNet] getFirstOutput] getInst]
+            }
+            if {[llength $chain]} {
+                remove_buffers [get_cells $chain]
+                incr removed [llength $chain]
+            }
             set hop_width [[$hop getMaster] getWidth]
             set hop_x [expr {$x == [$core xMin] ? $x + $width : $x - $hop_width}]
             $hop setLocation $hop_x [expr {$pin_y - [[$hop getMaster] getHeight] / 2}]
             incr hops
+
+            # a gate that feeds only the hop goes with it
+            foreach input [$hop getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                set source [[$input getNet] getFirstOutput]
+                if {$source eq "NULL" || [llength [[$input getNet] getITerms]] != 2} continue
+                set gate [$source getInst]
+                if {[[$gate getMaster] isSequential] || [$gate isDoNotTouch]} continue
+                set gate_width [[$gate getMaster] getWidth]
+                set gate_x [expr {$x == [$core xMin] ? $hop_x + $hop_width : $hop_x - $gate_width}]
+                $gate setLocation $gate_x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+                incr gates
+            }
         }
     }
-    puts "boundary: $moved lane port buffers at their pins, $hops hop cells on their lane's line"
+    puts "boundary: $moved lane port buffers at their pins, $hops hop cells and $gates of their gates beside their output buffers, $removed buffers between them removed"
 }
 
 # array: a boundary buffer at every column pin that the array's logic drives or loads; the

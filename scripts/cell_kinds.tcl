@@ -8,6 +8,7 @@ set stages {2_floorplan 3_1_global 3_2_resize 3_3_timing 3_place 4_cts 5_1_grt 5
 set repair_stages {5_1_grt 5_3_post 5_4_eco 5_5_eco}
 set rules [list \
     [list "port buffers" "buffer_ports" * {3_1_global} {^(input|output)\d+$} {^sg13g2_buf_}] \
+    [list "port buffers" "boundary buffers at the column pins, boundary.tcl" array {3_1_global} {^boundary_(in|out)_\d+$} {^sg13g2_buf_}] \
     [list "scan" "chain ports and ends, scan.tcl" * {3_1_global} {^(port_buffer_|scan_out_)} {^sg13g2_(buf|and2)_}] \
     [list "scan" "chain end gates, array clock.tcl" array {4_cts} {^chain_end_gate_\d+$} {^sg13g2_and2_}] \
     [list "clock tree" "clock_tree_synthesis" * {4_cts} {^(clkbuf_|clkload\d|delaybuf_)} {^sg13g2_(buf|inv)_}] \

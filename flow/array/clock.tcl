@@ -27,10 +27,24 @@ set block [ord::get_db_block]
 # gives it and the equivalence checks compare like with like.
 set scan_enable [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
 set scan_enable [[$scan_enable findITerm X] getNet]
+# A column input fed by a boundary buffer is reached at that buffer's input, since the stub
+# between them is kept from repair.
+proc column_side {iterm} {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match boundary_in_* [$driver getName]]} {
+            return [$driver findITerm A]
+        }
+    }
+    return $iterm
+}
+
 set gated 0
 foreach column [macros_of $column_master] {
     foreach iterm [$column getITerms] {
         if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+        set iterm [column_side $iterm]
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
         if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} continue
@@ -264,12 +278,7 @@ set index 0
 foreach column $columns pin $pins {
     set side_x [expr {$index < 2 ? $left_x : $right_x}]
     set leaf [trunk_arm [list $side_x $reset_y] [list [lindex $pin 0] $reset_y] [lindex $arms [expr {$index / 2}]] reset_buffer]
-    set iterm [$column findITerm core_rst_n]
-    # the column's boundary buffer stays between the H and the pin
-    set boundary [[[$iterm getNet] getFirstOutput] getInst]
-    if {[string match boundary_in_* [$boundary getName]]} {
-        set iterm [$boundary findITerm A]
-    }
+    set iterm [column_side [$column findITerm core_rst_n]]
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $leaf
@@ -311,6 +320,9 @@ foreach column $columns {
                 }
             }
         }
+        # a boundary buffer's stub is kept from repair, and takes its diode all the same
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         foreach place $places {
             set inst [odb::dbInst_create [ord::get_db_block] $diode column_diode_$diodes]
             $inst setLocation {*}$place
@@ -318,6 +330,7 @@ foreach column $columns {
             [$inst findITerm A] connect $net
             incr diodes
         }
+        $net setDoNotTouch $kept
     }
 }
 puts "clock: $diodes diodes at the column edges"
