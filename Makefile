@@ -12,7 +12,7 @@ PERIOD_NS := 8.70
 
 export BUILD_ROOT := $(BUILD)
 
-.PHONY: all signoff ci ci-signoff ci-early synth-column floorplan-column place-column cts-column route-column final-column \
+.PHONY: all signoff signoff-levels ci ci-signoff ci-early synth-column floorplan-column place-column cts-column route-column final-column \
 	views-column abstract-column cts-array route-array final-array layout \
 	synth-array floorplan-array place-array ci-flow check-floorplan check-floorplan-array check-floorplan-bad clean FORCE
 
@@ -282,12 +282,28 @@ ci-early: $(COLUMN)/3_1_global.odb $(ARRAY)/1_synth.v
 	signoff run signoff/column.toml -j $(SIGNOFF_CORES) --early $(COLUMN)/3_1_global.odb --out $(BUILD)/signoff/ci_column_early
 	signoff run signoff/array.toml -j $(SIGNOFF_CORES) --early $(ARRAY)/1_synth.v --out $(BUILD)/signoff/ci_array_early
 
-# full sign-off of both levels from the layout, then the project's own checks;
-# every part runs, and the target fails at the end if any part failed
-signoff: layout views-column
+# full sign-off of both levels from the layout, then the project's own checks; every part runs,
+# and the target fails at the end if any part failed. The column's run goes beside the array's
+# flow, and the array's run after both, since its level check reads the column's report.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+
+$(SIGNOFF_STATUS)/column: final-column views-column
+	@mkdir -p $(@D)
+	signoff run signoff/column.toml -j $(SIGNOFF_CORES); echo $$? > $@
+
+$(SIGNOFF_STATUS)/array: final-array $(SIGNOFF_STATUS)/column
+	@mkdir -p $(@D)
+	signoff run signoff/array.toml -j $(SIGNOFF_CORES); echo $$? > $@
+
+signoff-levels: $(SIGNOFF_STATUS)/column $(SIGNOFF_STATUS)/array
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
 	@status=0; \
-	signoff run signoff/column.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/array.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -j2 signoff-levels || status=1; \
+	for level in column array; do \
+		[ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "signoff of $$level failed"; status=1; }; \
+	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

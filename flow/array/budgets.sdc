@@ -13,14 +13,15 @@ if {[lsearch -exact $budget_reference -reference_pin] >= 0} {
     set budget_arrival [get_property [lindex $budget_reference end] arrival_max_rise]
 }
 
-# the column's budgets, by port
+# The column's budgets, by port. The chains run from column to column through gates that
+# scan_en closes outside shift, so their pins get no bound here.
 set column_input_budgets {
-    scan_* 3.65
-    test_mode 3.65
+    scan_* -
+    test_mode -
     * 3.2
 }
 set column_output_budgets {
-    scan_* 2.9
+    scan_* -
     * 2.5
 }
 set budget_uncertainty 0.26
@@ -35,6 +36,7 @@ foreach buffer [get_cells -quiet boundary_in_*] {
     foreach {pattern budget} $column_input_budgets {
         if {[string match $pattern $port]} break
     }
+    if {$budget eq "-"} continue
     set_max_delay [expr {$budget + $budget_arrival}] -to [get_pins [get_full_name $buffer]/X]
 }
 
@@ -48,5 +50,6 @@ foreach buffer [get_cells -quiet boundary_out_*] {
     foreach {pattern budget} $column_output_budgets {
         if {[string match $pattern $port]} break
     }
+    if {$budget eq "-"} continue
     set_max_delay [expr {$budget - $budget_arrival + $budget_uncertainty}] -from [get_pins [get_full_name $buffer]/A]
 }

@@ -183,3 +183,38 @@ proc delay_early_leaves {leaves target window cell prefix} {
     }
     return $added
 }
+
+# repair_timing can string dozens of single-fanout rebuffer cells on a side path and then fail
+# on it. Runs of at least min_length such cells are removed.
+proc remove_buffer_chains {min_length} {
+    set next {}
+    set fed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+            dict set next [$inst getName] [[lindex $loads 0] getName]
+            dict set fed [[lindex $loads 0] getName] 1
+        }
+    }
+    set removed {}
+    foreach name [dict keys $next] {
+        if {[dict exists $fed $name]} continue
+        set chain [list $name]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $min_length} {
+            lappend removed {*}$chain
+        }
+    }
+    if {[llength $removed]} {
+        remove_buffers [get_cells $removed]
+    }
+    return [llength $removed]
+}
