@@ -1122,6 +1122,490 @@ module cgra_tb;
     run_fir(1'b0, 1'b0);
   endtask
 
+  // standalone column, driven at its own ports by the column_ports run
+  logic column_rst_n = 1'b0;
+  logic column_wvalid = 1'b0;
+  logic [8:0] column_waddr = '0;
+  logic [31:0] column_wdata = '0;
+  logic column_wready;
+  logic column_switch = 1'b0;
+  logic [6:0] column_switch_id = '0;
+  logic column_run = 1'b0;
+  logic column_busy;
+  logic [63:0] column_west_in = '0;
+  logic [63:0] column_east_in = '0;
+  logic [63:0] column_east_out;
+  logic [63:0] column_west_out;
+  logic column_xb_wvalid;
+  logic [63:0] column_xb_wdata;
+  logic [cgra_pkg::COLUMN_SCAN_CHAINS-1:0] column_scan_out;
+
+  cgra_column u_column (
+    .core_clk(core_clk),
+    .core_rst_n(column_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in('0),
+    .scan_out(column_scan_out),
+    .win_w_in(column_west_in),
+    .win_e_out(column_east_out),
+    .win_e_in(column_east_in),
+    .win_w_out(column_west_out),
+    .xb_rvalid(1'b0),
+    .xb_rdata('0),
+    .xb_wvalid(column_xb_wvalid),
+    .xb_wdata(column_xb_wdata),
+    .ctx_wvalid(column_wvalid),
+    .ctx_waddr(column_waddr),
+    .ctx_wdata(column_wdata),
+    .ctx_wready(column_wready),
+    .ctx_switch(column_switch),
+    .ctx_switch_id(column_switch_id),
+    .ctl_run(column_run),
+    .ctl_busy(column_busy)
+  );
+
+  // context words of the column runs, every field taken from a source that stays constant
+  localparam logic [63:0] COLUMN_WEST_LANES = 64'h0088_0044_0022_0011;
+  localparam logic [63:0] COLUMN_EAST_LANES = 64'hEF00_0900_0500_0300;
+
+  function automatic logic [19:0] dpu_field(input logic [4:0] opa, input logic [4:0] opb, input logic [2:0] op,
+                                            input bit drive_east, input bit drive_west, input logic [3:0] rf_address);
+    return {rf_address, drive_west, drive_east, 1'b0, op, opb, opa};
+  endfunction
+
+  // the op of DPU 1 and the operand A select of DPU 3 straddle a word boundary, so each
+  // word keeps its part within the allowed codes whatever version the other word has
+  function automatic logic [127:0] make_context(input int id, input int tag);
+    logic [127:0] value;
+    logic [31:0] mix;
+    mix = 32'(id) * 32'h9E37_79B9 ^ 32'(tag) * 32'h85EB_CA6B;
+    value = '0;
+    value[19:0] = dpu_field(5'(2 + tag % 4), 5'(6 + (tag / 4 + id) % 4), (tag % 2 == 1) ? 3'd3 : 3'd4,
+                            mix[0], mix[1], mix[5:2]);
+    value[39:20] = dpu_field(5'd1, 5'(2 + (id + tag) % 4), {mix[6], 2'b11}, mix[7], mix[8], mix[12:9]);
+    value[59:40] = dpu_field(5'(6 + tag % 4), 5'd1, 3'(1 + (tag + id / 2) % 6), mix[13], mix[14], mix[18:15]);
+    value[79:60] = dpu_field(5'(2 + (tag + id) % 8), (tag % 3 == 0) ? 5'd1 : 5'(6 + id % 4),
+                             (tag % 2 == 1) ? 3'd4 : 3'd7, mix[19], mix[20], mix[24:21]);
+    value[95:80] = 16'(id * 97 + tag * 331 + 5);
+    value[99:96] = 4'(tag % 8);
+    value[117:109] = 9'(mix[31:23]);
+    value[121:118] = 4'(tag);
+    value[122] = 1'b1;
+    return value;
+  endfunction
+
+  bit column_select_unknown = 1'b0;
+
+  function automatic longint column_operand(input logic [127:0] words, input logic [4:0] select);
+    if (select == 5'd0 || select >= 5'd26)
+      return 0;
+    if (select == 5'd1)
+      return longint'($signed(words[95:80]));
+    if (select <= 5'd5)
+      return longint'($signed(COLUMN_WEST_LANES[16 * (select - 2) +: 16]));
+    if (select <= 5'd9)
+      return longint'($signed(COLUMN_EAST_LANES[16 * (select - 6) +: 16]));
+    if (select <= 5'd13)
+      return 0;
+    column_select_unknown = 1'b1;
+    return 0;
+  endfunction
+
+  // output register of DPU d once a free-running context with group length 1 has settled
+  function automatic logic [15:0] column_output(input logic [127:0] words, input int d);
+    logic [19:0] field;
+    longint a;
+    longint b;
+    longint acc;
+    int shift;
+    field = words[20 * d +: 20];
+    a = column_operand(words, field[4:0]);
+    b = column_operand(words, field[9:5]);
+    case (field[12:10])
+      3'd1, 3'd2: acc = a * b;
+      3'd3: acc = a + b;
+      3'd4: acc = a - b;
+      3'd5: acc = a <<< b[3:0];
+      3'd6: acc = a >>> b[3:0];
+      3'd7: acc = a;
+      default: acc = 0;
+    endcase
+    shift = int'(words[99:96]);
+    if (shift > 0)
+      acc = (acc + (longint'(1) <<< (shift - 1))) >>> shift;
+    if (acc > 32767)
+      acc = 32767;
+    if (acc < -32768)
+      acc = -32768;
+    return 16'(acc);
+  endfunction
+
+  typedef struct packed {
+    logic [63:0] east_out;
+    logic [63:0] west_out;
+    logic xb_wvalid;
+    logic [63:0] xb_wdata;
+  } column_view_t;
+
+  function automatic column_view_t column_expected(input logic [127:0] words);
+    column_view_t view;
+    logic [63:0] outputs;
+    for (int d = 0; d < 4; d++)
+      outputs[16 * d +: 16] = column_output(words, d);
+    for (int k = 0; k < 4; k++) begin
+      view.east_out[16 * k +: 16] = words[20 * k + 14] ? outputs[16 * k +: 16] : COLUMN_WEST_LANES[16 * k +: 16];
+      view.west_out[16 * k +: 16] = words[20 * k + 15] ? outputs[16 * k +: 16] : COLUMN_EAST_LANES[16 * k +: 16];
+    end
+    view.xb_wvalid = words[122];
+    view.xb_wdata = words[122] ? outputs : '0;
+    return view;
+  endfunction
+
+  // the column runs draw from their own generator, so that a run beside them keeps its own choices
+  logic [31:0] column_random_state = 32'h3C6E_F372;
+
+  function automatic logic [31:0] column_random();
+    return source_step(column_random_state);
+  endfunction
+
+  // reference of the context memory, the write queue and the shadow load
+  logic [31:0] model_memory[512];
+  logic [31:0] model_previous[512];
+  int model_writes[512];
+  logic [127:0] model_shadow;
+  logic [127:0] model_active;
+  logic [6:0] model_load_id;
+  longint model_switch = -100;
+  longint queue_ready_cycle[$];
+  logic [8:0] queue_write_address[$];
+  logic [31:0] queue_write_data[$];
+  longint column_now = 0;
+  bit wready_seen[$];
+  int column_writes = 0;
+  int column_holds = 0;
+  int column_switches = 0;
+  int column_deepest = 0;
+  int column_reads_new = 0;
+  int column_reads_old = 0;
+
+  function automatic bit model_busy(input longint at);
+    return at >= model_switch + 2 && at <= model_switch + 8;
+  endfunction
+
+  // one column cycle, with the outputs compared and the inputs changed at the falling edge
+  task automatic column_cycle(input bit write, input logic [8:0] address, input logic [31:0] data,
+                              input bit switch_now, input logic [6:0] id);
+    int occupancy;
+    int word;
+    bit reading;
+    logic [8:0] read_address;
+    bit perform;
+    occupancy = 0;
+    foreach (queue_ready_cycle[i])
+      if (queue_ready_cycle[i] <= column_now)
+        occupancy++;
+    if (occupancy > 4)
+      error($sformatf("column run: %0d writes queued, more than the sender rule allows", occupancy));
+    if (occupancy > column_deepest)
+      column_deepest = occupancy;
+
+    word = int'(column_now - model_switch - 2);
+    reading = word >= 0 && word <= 3;
+    read_address = {model_load_id, 2'(word)};
+    if (reading) begin
+      if (model_writes[read_address] == 0)
+        error($sformatf("column run: load reads context word %03h, which was never written", read_address));
+      model_shadow[32 * word +: 32] = model_memory[read_address];
+    end
+    perform = occupancy > 0;
+    if (perform && reading && queue_write_address[0] == read_address) begin
+      perform = 1'b0;
+      column_holds++;
+    end
+
+    @(negedge core_clk);
+    column_wvalid = write;
+    column_waddr = write ? address : 9'(column_random());
+    column_wdata = write ? data : column_random();
+    column_switch = switch_now;
+    column_switch_id = switch_now ? id : 7'(column_random());
+    wready_seen.push_back(column_wready);
+    if (column_wready !== (occupancy <= 1))
+      error($sformatf("column run: ctx_wready is %b in cycle %0d with %0d writes queued", column_wready,
+                      column_now, occupancy));
+    if (column_busy !== model_busy(column_now))
+      error($sformatf("column run: ctl_busy is %b in cycle %0d, %0d cycles after the switch", column_busy,
+                      column_now, column_now - model_switch));
+    @(posedge core_clk);
+
+    if (perform) begin
+      model_previous[queue_write_address[0]] = model_memory[queue_write_address[0]];
+      model_memory[queue_write_address[0]] = queue_write_data[0];
+      model_writes[queue_write_address[0]]++;
+      void'(queue_ready_cycle.pop_front());
+      void'(queue_write_address.pop_front());
+      void'(queue_write_data.pop_front());
+    end
+    if (column_now == model_switch + 7)
+      model_active = model_shadow;
+    if (write) begin
+      queue_ready_cycle.push_back(column_now + 2);
+      queue_write_address.push_back(address);
+      queue_write_data.push_back(data);
+      column_writes++;
+    end
+    if (switch_now) begin
+      if (model_busy(column_now) || column_now <= model_switch + 7)
+        error($sformatf("column run: switch in cycle %0d while the last one is in progress", column_now));
+      model_switch = column_now;
+      model_load_id = id;
+      column_switches++;
+    end
+    column_now++;
+  endtask
+
+  task automatic column_idle(input int cycles);
+    repeat (cycles)
+      column_cycle(1'b0, '0, '0, 1'b0, '0);
+  endtask
+
+  // a sender that sees ctx_wready through `latency` registers
+  function automatic bit sender_ready(input int latency);
+    if (wready_seen.size() < latency)
+      return 1'b0;
+    return wready_seen[wready_seen.size() - latency];
+  endfunction
+
+  task automatic column_quiet();
+    while (queue_ready_cycle.size() > 0 || column_now <= model_switch + 8)
+      column_idle(1);
+  endtask
+
+  // the settled ports against the active context; every word that a write
+  // changed must also change what the ports show, or the case proves nothing
+  task automatic column_check_active(input string what);
+    column_view_t view;
+    column_view_t expected;
+    column_view_t other_view;
+    logic [127:0] other;
+    logic [8:0] address;
+    column_quiet();
+    column_idle(12);
+    @(negedge core_clk);
+    view = {column_east_out, column_west_out, column_xb_wvalid, column_xb_wdata};
+    expected = column_expected(model_active);
+    if (!expected.xb_wvalid)
+      expected.xb_wdata = column_xb_wdata;
+    if (view !== expected)
+      error($sformatf("%s: context %0d runs as %h, expected %h", what, model_load_id, view, expected));
+    if (column_select_unknown)
+      error($sformatf("%s: context %0d uses an operand select that has no known value", what, model_load_id));
+    for (int w = 0; w < 4; w++) begin
+      address = {model_load_id, 2'(w)};
+      if (model_writes[address] < 2 || model_switch < 0)
+        continue;
+      other = model_active;
+      if (model_memory[address] !== model_active[32 * w +: 32])
+        other[32 * w +: 32] = model_memory[address];
+      else
+        other[32 * w +: 32] = model_previous[address];
+      if (other != model_active) begin
+        if (model_memory[address] !== model_active[32 * w +: 32])
+          column_reads_old++;
+        else
+          column_reads_new++;
+        other_view = column_expected(other);
+        if (other_view == column_expected(model_active))
+          error($sformatf("%s: word %0d of context %0d does not show at the ports", what, w, model_load_id));
+      end
+    end
+    wready_seen.push_back(column_wready);
+    column_now++;
+    @(posedge core_clk);
+  endtask
+
+  // each rewrite of a word takes the next version of it, so that two versions of one word never look alike
+  int word_tag[512];
+
+  function automatic logic [31:0] fresh_word(input logic [8:0] address);
+    logic [127:0] value;
+    word_tag[address]++;
+    value = make_context(int'(address[8:2]), word_tag[address]);
+    return value[32 * address[1:0] +: 32];
+  endfunction
+
+  task automatic column_fill(input int id, input int tag);
+    logic [127:0] value;
+    int w;
+    value = make_context(id, tag);
+    for (int i = 0; i < 4; i++)
+      word_tag[{7'(id), 2'(i)}] = tag;
+    w = 0;
+    while (w < 4) begin
+      if (sender_ready(1)) begin
+        column_cycle(1'b1, {7'(id), 2'(w)}, value[32 * w +: 32], 1'b0, '0);
+        w++;
+      end
+      else begin
+        column_idle(1);
+      end
+    end
+  endtask
+
+  task automatic column_switch_to(input int id, input string what);
+    column_quiet();
+    column_cycle(1'b0, '0, '0, 1'b1, 7'(id));
+    column_check_active(what);
+  endtask
+
+  // writes from `offset` cycles after a switch to `id`, sent as the sender allows
+  task automatic column_burst(input int id, input int offset, input int latency, input logic [8:0] addresses[$],
+                              input logic [31:0] values[$], input string what);
+    int start;
+    int sent;
+    column_quiet();
+    start = offset < 0 ? -offset : 0;
+    sent = 0;
+    for (int r = 0; sent < addresses.size() || r <= start; r++) begin
+      if (r >= start + offset && sent < addresses.size() && sender_ready(latency)) begin
+        column_cycle(1'b1, addresses[sent], values[sent], r == start, 7'(id));
+        sent++;
+      end
+      else begin
+        column_cycle(1'b0, '0, '0, r == start, 7'(id));
+      end
+    end
+    column_check_active(what);
+  endtask
+
+  task automatic column_reset(input bit check);
+    @(negedge core_clk);
+    column_rst_n = 1'b0;
+    #(period_ns / 4.0);
+    if (check && column_wready !== 1'b1)
+      error("column run: ctx_wready falls before the reset pipeline register takes core_rst_n");
+    repeat (2) @(negedge core_clk);
+    if (column_wready !== 1'b0 || column_busy !== 1'b0 || column_xb_wvalid !== 1'b0)
+      error("column run: ctx_wready, ctl_busy or xb_wvalid high during the column reset");
+    repeat (4) @(negedge core_clk);
+    column_rst_n = 1'b1;
+    for (int c = 1; c <= 2; c++) begin
+      @(negedge core_clk);
+      if (column_wready !== (c == 2))
+        error($sformatf("column run: ctx_wready is %b %0d cycles after core_rst_n rises", column_wready, c));
+    end
+    @(posedge core_clk);
+    queue_ready_cycle.delete();
+    queue_write_address.delete();
+    queue_write_data.delete();
+    wready_seen.delete();
+    model_switch = -100;
+    model_active = '0;
+    model_load_id = '0;
+  endtask
+
+  task automatic test_column_ports();
+    logic [8:0] addresses[$];
+    logic [31:0] values[$];
+    int codes[$];
+    int x;
+    int y;
+    int latency;
+    int offset;
+    int used[$];
+    for (int a = 0; a < 512; a++)
+      model_writes[a] = 0;
+    column_west_in = COLUMN_WEST_LANES;
+    column_east_in = COLUMN_EAST_LANES;
+    column_reset(1'b0);
+    column_run = 1'b1;
+    column_check_active("after reset");
+
+    // every context in use starts from its own version 0
+    for (int id = 1; id <= 40; id++)
+      used.push_back(id);
+    for (int id = 64; id <= 100; id++)
+      used.push_back(id);
+    foreach (used[i])
+      column_fill(used[i], 0);
+    column_switch_to(100, "filled context");
+
+    // one write to each word of the loading context, from two cycles before the switch to
+    // two cycles after its last read, followed at once by a write to another context
+    for (int w = 0; w < 4; w++) begin
+      for (int o = -2; o <= 6; o++) begin
+        x = 1 + 9 * w + (o + 2);
+        y = 64 + 9 * w + (o + 2);
+        addresses.delete();
+        values.delete();
+        addresses.push_back({7'(x), 2'(w)});
+        addresses.push_back({7'(y), 2'((w + o + 4) % 4)});
+        foreach (addresses[i])
+          values.push_back(fresh_word(addresses[i]));
+        column_burst(x, o, 1, addresses, values, $sformatf("write to word %0d at %0d cycles from the switch", w, o));
+      end
+    end
+
+    // bursts that meet the load on several words, with the sender seeing ctx_wready one or two
+    // cycles late; codes 0 to 3 are words of the loading context and 4 to 7 words of another
+    for (int b = 0; b < 16; b++) begin
+      x = 37 + b % 4;
+      y = 97 + (b + 1) % 4;
+      case (b)
+        0: begin codes = {0, 2, 4, 5, 6, 7, 1, 3}; offset = 0; latency = 3; end
+        1: begin codes = {4, 0, 2, 5, 6, 7, 1, 3}; offset = -1; latency = 2; end
+        2: begin codes = {1, 3, 4, 0, 5, 2, 6, 7}; offset = 1; latency = 1; end
+        3: begin codes = {2, 6, 3, 0, 1, 4, 5, 2}; offset = 2; latency = 2; end
+        default: begin
+          codes.delete();
+          for (int i = 0; i < 8; i++)
+            codes.push_back(int'(column_random() % 8));
+          offset = int'(column_random() % 7) - 3;
+          latency = 1 + b % 3;
+        end
+      endcase
+      addresses.delete();
+      values.delete();
+      foreach (codes[i]) begin
+        addresses.push_back({7'(codes[i] < 4 ? x : y), 2'(codes[i] % 4)});
+        values.push_back(fresh_word(addresses[i]));
+      end
+      column_burst(x, offset, latency, addresses, values, $sformatf("burst %0d", b));
+    end
+
+    // a rewrite of the active context stands only from the next switch to it
+    column_switch_to(2, "context before its rewrite");
+    addresses.delete();
+    values.delete();
+    for (int w = 0; w < 4; w++) begin
+      addresses.push_back({7'd2, 2'(w)});
+      values.push_back(fresh_word(addresses[w]));
+    end
+    column_burst(2, 30, 2, addresses, values, "rewrite of the active context");
+    column_switch_to(2, "rewritten context");
+
+    // a rewrite of the active context while another one loads
+    foreach (addresses[w])
+      values[w] = fresh_word(addresses[w]);
+    column_burst(3, 0, 1, addresses, values, "rewrite of the context being left");
+    column_switch_to(2, "context rewritten while another loaded");
+
+    // every context once more, as the memory holds it now
+    foreach (used[i])
+      column_switch_to(used[i], $sformatf("context %0d at the end", used[i]));
+
+    // a reset keeps the context memory and clears the active context
+    column_reset(1'b1);
+    column_check_active("after the second reset");
+    column_switch_to(x, "context kept across the reset");
+
+    $display("column_ports: %0d writes, %0d held, up to %0d queued, %0d switches, %0d words read new, %0d old",
+             column_writes, column_holds, column_deepest, column_switches, column_reads_new, column_reads_old);
+    if (column_holds < 12 || column_deepest < 3)
+      error($sformatf("column run: only %0d writes held and %0d queued at most", column_holds, column_deepest));
+  endtask
+
   initial begin
     errors = 0;
     out_mode = OUT_WORDS;
@@ -1141,12 +1625,19 @@ module cgra_tb;
     // runs
     case (test_name)
       "workload": test_workload();
-      "window", "context", "dpu", "sequencer", "operands": test_directed(test_name);
+      "window", "dpu", "sequencer", "operands": test_directed(test_name);
+      "context": begin
+        fork
+          test_directed(test_name);
+          test_column_ports();
+        join
+      end
       "backpressure": test_backpressure();
       "regport": test_regport();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
+      "column_ports": test_column_ports();
       default: error({"unknown test ", test_name});
     endcase
     wait_core(20);
