@@ -420,3 +420,22 @@ own-checks-bad: own-views own-views-placed
 		|| { echo "scan-shift refused the whole chains that its bad input breaks"; tail -5 $(OWN)/bad/scan-whole.log; exit 1; }
 	$(call refuse,scan-shift,wrong bits,python3 tests/scan/scan_shift.py --top scan_case --work $(OWN)/bad/scan tests/cases/scan_broken.v)
 	$(call refuse,reset-x,unknown control output,tests/reset/run.sh $(OWN)/bad/reset rtl/cgra_pkg.sv tests/cases/reset_x_array.sv)
+
+# A mutant that the testbench cannot reach is proved equivalent on a copy of the RTL made
+# at run time. The proof must also fail on the entry-0 mutant, which the testbench catches.
+PROOFS := $(BUILD)/proofs
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs:
+	python3 tests/mutants/queue_entry.py --entry 3 --work $(PROOFS)/queue_entry
+
+mutant-proofs-bad:
+	@mkdir -p $(PROOFS)
+	@if python3 tests/mutants/queue_entry.py --entry 0 --work $(PROOFS)/queue_entry_bad > $(PROOFS)/queue_entry_bad.log 2>&1; then \
+		echo "queue proof passed the entry-0 mutant"; exit 1; \
+	elif line=$$(grep -m1 "FAIL, entry 0" $(PROOFS)/queue_entry_bad.log); then \
+		echo "queue proof refused its bad input: $$line"; \
+	else \
+		echo "queue proof failed for another reason than its bad input"; tail -5 $(PROOFS)/queue_entry_bad.log; exit 1; \
+	fi
