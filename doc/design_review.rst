@@ -107,7 +107,9 @@ specification. Runs are testbench runs selected with ``+test=NAME``.
      - The ``ctx_`` port has a four-entry queue and a ready, and the
        sequencer holds while a selected column shows it at 0.
      - context run, a rewrite of the context being loaded, back to back with
-       the next record
+       the next record, and at a column's own ports a write in every cycle
+       from two before a switch to two after its last read, each followed at
+       once by a second write, with ``ctx_wready`` compared in every cycle
    * - R11
      - A context-switch record for four columns needs 34 bits, more than one
        word.
@@ -120,7 +122,10 @@ specification. Runs are testbench runs selected with ``+test=NAME``.
        said the shadow always receives the old word.
      - minor
      - The per-word rule is stated, and the interface gives its outcome.
-     - context run, a write to word 3 during the load of words 0 to 2
+     - context run, a write to word 3 during the load of words 0 to 2, and
+       at a column's own ports a write to each word of the loading context
+       in every cycle of its load, with the switched context run and
+       compared word by word with the reference
    * - R13
      - The window budget assumed 0.3 ns of skew between columns, while the
        clock plan allows 0.35 ns (0.25 ns inside a column and 0.1 ns between
@@ -189,8 +194,12 @@ The testbench runs named in the table (workload, window, context, dpu,
 backpressure, regport, reset_core, reset_reg, reset_both and sequencer) pass
 on the RTL and, in the column's full signoff run, on its netlists. The
 workload gives 16 MACs, 1.0 samples in and 1.0 samples out per cycle. The
-context run does not force a held write on a known cycle from the ports, so
-the one-cycle hold of R10 and R12 is specified but not seen to act.
+context run also drives a standalone column at its own ports, where the
+one-cycle hold of R10 and R12 is seen to act. In the column's bench,
+coverage and mutants run after this test was added (tb_column), 23 of 516
+writes were held, the write queue reached three entries, and every
+``ctx_wready`` value and every switched context matched the reference. That
+part of the context run was not repeated on the column's netlists.
 
 The floorplan check passes pin sides, macro places and utilization (column
 52.2%, array 50% after the outline was recomputed). The scan shift simulation

@@ -68,6 +68,16 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - -
      - mutants
+   * - Mutants, column-port test
+     - both
+     - testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants
    * - First pass to GDS
      - column
      - final

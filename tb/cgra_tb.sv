@@ -1122,7 +1122,7 @@ module cgra_tb;
     run_fir(1'b0, 1'b0);
   endtask
 
-  // standalone column, driven at its own ports by the column_ports run
+  // standalone column, driven at its own ports beside the context run
   logic column_rst_n = 1'b0;
   logic column_wvalid = 1'b0;
   logic [8:0] column_waddr = '0;

@@ -58,8 +58,8 @@ freeze, each for a failing check of the second pass:
 | Column clock pin spread | at most 0.1 ns | 0.050 ns | own checks, third pass |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | own checks, third pass |
 | Static IR drop | 1.5% in the column, 1.5% in the array | column 0.062%, array 0.063%, summed 0.08% | signoff runs and own checks, third pass |
-| Coverage | 90% of lines and branches | column 98.7% and 98.1%, array 97.5% and 95.8% | signoff runs, third pass |
-| Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 30 and 16 | signoff runs, third pass |
+| Coverage | 90% of lines and branches | column 100% and 99.0%, array 97.9% and 96.1% | bench, coverage and mutants runs after the column-port test |
+| Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 30 and 19 | bench, coverage and mutants runs after the column-port test |
 | DRC and LVS | clean | column clean, array clean | signoff runs, third pass |
 
 The run records are in `runs/`, each with the commit that adds it.
@@ -93,7 +93,10 @@ the four-state reset simulations), and `make own-checks-bad` shows each of
 them failing on a bad input. `make antenna-strict` runs the array's GDS
 through a stricter copy of the kit's antenna deck, made at run time, which
 counts a diode only where it is joined at or below the metal being etched
-(about 25 minutes). `make signoff` rebuilds both levels and runs `signoff` on
+(about 25 minutes). `make mutant-proofs` proves the column's one surviving
+mutant equivalent for senders that keep the `ctx_wready` rule, and
+`make mutant-proofs-bad` shows the proof failing on a mutant that the
+testbench catches. `make signoff` rebuilds both levels and runs `signoff` on
 each and then the own checks; it runs outside CI. Each stage saves a database under `build/` and
 reruns only when the content of one of its inputs changes.
 
@@ -107,6 +110,7 @@ colon.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated cases |
+| `tests/mutants/` | equivalence proof of a surviving mutant |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | synthesis and OpenROAD scripts, with setup, floorplan, clock and ECO files per level |
 | `scripts/` | the project's own checks |
