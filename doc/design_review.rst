@@ -198,8 +198,10 @@ context run also drives a standalone column at its own ports, where the
 one-cycle hold of R10 and R12 is seen to act. In the column's bench,
 coverage and mutants run after this test was added (tb_column), 23 of 516
 writes were held, the write queue reached three entries, and every
-``ctx_wready`` value and every switched context matched the reference. That
-part of the context run was not repeated on the column's netlists.
+``ctx_wready`` value and every switched context matched the reference. The
+column's gatesim run on the third pass's netlists (tb_column_gatesim) passes
+the context run with this part on the synthesized and final netlists, from
+three random starts and from all ones.
 
 The floorplan check passes pin sides, macro places and utilization (column
 52.2%, array 50% after the outline was recomputed). The scan shift simulation

@@ -138,8 +138,11 @@ columns inside the array and the standalone column keeps the original RTL
 there. Its coverage rises because the standalone column reaches lines of
 ``cgra_context_unit`` that the array never reaches. The column's twelve runs
 take 8.4 s together in tb_column (8.7 s in the third pass) and the array's
-7.8 s in tb_array (6.4 s), against 40 s. The column part of the context run
-was not run on the netlists, because gatesim was left out of these runs.
+7.8 s in tb_array (6.4 s), against 40 s. ``signoff run signoff/column.toml
+--only gatesim -j 4 --out build/signoff/tb_column_gatesim``, on copies of the
+third pass's synthesized netlist and final database, passes all 24 items,
+with the standalone column taken from the netlist like the other four. The
+array's gatesim was not run.
 
 Queue entry 3, proved equivalent under the ready rule
 -----------------------------------------------------
