@@ -1382,8 +1382,8 @@ module cgra_tb;
       column_idle(1);
   endtask
 
-  // the settled ports against the active context; every word that a write
-  // changed must also change what the ports show, or the case proves nothing
+  // the settled ports against the active context. Every word that a write
+  // changed must also change what the ports show, or the case proves nothing.
   task automatic column_check_active(input string what);
     column_view_t view;
     column_view_t expected;
@@ -1547,8 +1547,8 @@ module cgra_tb;
       end
     end
 
-    // bursts that meet the load on several words, with the sender seeing ctx_wready one or two
-    // cycles late; codes 0 to 3 are words of the loading context and 4 to 7 words of another
+    // Bursts meet the load on several words, with the sender seeing ctx_wready one to three
+    // cycles late. Codes 0 to 3 are words of the loading context and 4 to 7 words of another.
     for (int b = 0; b < 16; b++) begin
       x = 37 + b % 4;
       y = 97 + (b + 1) % 4;
