@@ -308,7 +308,7 @@ signoff:
 	exit $$status
 
 # the test command
-ci: ci-signoff ci-flow check-floorplan-bad ci-early
+ci: ci-signoff ci-flow check-floorplan-bad ci-early mutant-proofs mutant-proofs-bad
 
 clean:
 	rm -rf $(COLUMN) $(ARRAY)
