@@ -202,7 +202,8 @@ proc remove_buffer_chains {min_length} {
             dict set fed [[lindex $loads 0] getName] 1
         }
     }
-    set removed {}
+    set chains {}
+    set count 0
     foreach name [dict keys $next] {
         if {[dict exists $fed $name]} continue
         set chain [list $name]
@@ -210,11 +211,36 @@ proc remove_buffer_chains {min_length} {
             lappend chain [dict get $next [lindex $chain end]]
         }
         if {[llength $chain] >= $min_length} {
-            lappend removed {*}$chain
+            lappend chains $chain
         }
     }
-    if {[llength $removed]} {
-        remove_buffers [get_cells $removed]
+    # remove_buffers crashed on such runs (SIGSEGV in UnbufferMove), so each run is cut out by
+    # hand: its loads go back to the net ahead of it, and its cells and inner nets are destroyed.
+    set block [ord::get_db_block]
+    foreach chain $chains {
+        set first [$block findInst [lindex $chain 0]]
+        set last [$block findInst [lindex $chain end]]
+        set input [[$first findITerm A] getNet]
+        set output [[$last findITerm X] getNet]
+        if {[llength [$output getBTerms]]} continue
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        set inner {}
+        foreach name $chain {
+            set inst [$block findInst $name]
+            lappend inner [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+        }
+        foreach net $inner {
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr count [llength $chain]
     }
-    return [llength $removed]
+    return $count
 }
