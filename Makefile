@@ -14,7 +14,8 @@ export BUILD_ROOT := $(BUILD)
 
 .PHONY: all signoff ci ci-signoff ci-early synth-column floorplan-column place-column cts-column route-column final-column \
 	views-column abstract-column cts-array route-array final-array layout \
-	synth-array floorplan-array place-array ci-flow check-floorplan check-floorplan-array check-floorplan-bad clean FORCE
+	synth-array floorplan-array place-array ci-flow check-floorplan check-floorplan-array check-floorplan-bad \
+	ci-floorplan-array check-floorplan-array-bad clean FORCE
 
 all: layout
 
@@ -258,10 +259,41 @@ check-floorplan: $(COLUMN)/3_1_global.odb
 	$(call openroad,scripts/check_floorplan.tcl,$(COLUMN)/logs/check_floorplan.log,LEVEL=column DATABASE=$<)
 	@grep -E "^(PASS|FAIL|OPEN|N/A)" $(COLUMN)/logs/check_floorplan.log
 
-# The array's die is wider than the 1.2 to 1.4 aspect target, so this check reports a miss.
 check-floorplan-array: $(ARRAY)/3_1_global.odb
 	$(call openroad,scripts/check_floorplan.tcl,$(ARRAY)/logs/check_floorplan.log,LEVEL=array DATABASE=$<)
 	@grep -E "^(PASS|FAIL|OPEN|N/A)" $(ARRAY)/logs/check_floorplan.log
+
+# CI has no routed column, so it floorplans and places the array in a folder of its own on an
+# abstract of the globally placed column, without the column's timing views. The check reads the
+# legalized placement, because global placement leaves a few cells over the keep-out edge.
+ARRAY_CI := $(BUILD)/array_ci
+COLUMN_PLACED_LEF := $(COLUMN)/cgra_column_3_1_global.lef
+ARRAY_CI_ENV := LEVEL=array ARRAY_BUILD=$(ARRAY_CI) COLUMN_LEF=$(COLUMN_PLACED_LEF)
+
+$(COLUMN_PLACED_LEF): $(COLUMN)/3_1_global.odb flow/abstract.tcl $(COLUMN_SETUP)
+	$(call openroad,flow/abstract.tcl,$(COLUMN)/logs/abstract_3_1_global.log,LEVEL=column VIEW=lef SOURCE=3_1_global)
+
+$(ARRAY_CI)/3_place.odb: $(ARRAY)/1_synth.v $(COLUMN_PLACED_LEF) flow/array/floorplan.tcl flow/place.tcl flow/scan.tcl \
+		flow/array/setup.tcl $(FLOW_LIB) constraints/array_func.sdc
+	@mkdir -p $(ARRAY_CI)
+	cp $(ARRAY)/1_synth.v $(ARRAY)/1_synth.stat.rpt $(ARRAY_CI)/
+	$(call openroad,flow/array/floorplan.tcl,$(ARRAY_CI)/logs/2_floorplan.log,$(ARRAY_CI_ENV))
+	$(call openroad,flow/place.tcl,$(ARRAY_CI)/logs/3_1_global.log,$(ARRAY_CI_ENV) STEP=global)
+	$(call openroad,flow/place.tcl,$(ARRAY_CI)/logs/3_2_resize.log,$(ARRAY_CI_ENV) STEP=resize)
+	$(call openroad,flow/place.tcl,$(ARRAY_CI)/logs/3_3_timing.log,$(ARRAY_CI_ENV) STEP=timing)
+	$(call openroad,flow/place.tcl,$(ARRAY_CI)/logs/3_place.log,$(ARRAY_CI_ENV) STEP=detail)
+
+ci-floorplan-array: $(ARRAY_CI)/3_place.odb
+	$(call openroad,scripts/check_floorplan.tcl,$(ARRAY_CI)/logs/check_floorplan.log,$(ARRAY_CI_ENV) DATABASE=$<)
+	@grep -E "^(PASS|FAIL|OPEN|N/A)" $(ARRAY_CI)/logs/check_floorplan.log
+
+# The array check must refuse a column turned from its planned orientation.
+check-floorplan-array-bad: $(ARRAY_CI)/3_place.odb
+	@if $(ARRAY_CI_ENV) DATABASE=$< CHECK_SETTINGS='set column_orientation MX' \
+		openroad -exit -no_init -log $(ARRAY_CI)/logs/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null; then \
+		echo "check_floorplan passed a wrong column orientation"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(ARRAY_CI)/logs/check_floorplan_bad.log
 
 # The check must refuse a floorplan held to a wrong target: bank 0 expected in R0 instead of MX.
 check-floorplan-bad: $(COLUMN)/3_1_global.odb
@@ -292,7 +324,7 @@ signoff: layout views-column
 	exit $$status
 
 # the test command
-ci: ci-signoff ci-flow check-floorplan-bad ci-early
+ci: ci-signoff ci-flow check-floorplan-bad ci-floorplan-array check-floorplan-array-bad ci-early
 
 clean:
 	rm -rf $(COLUMN) $(ARRAY)

@@ -5,8 +5,11 @@ source flow/$::env(LEVEL)/setup.tcl
 set view $::env(VIEW)
 read_kit_lefs
 if {$view eq "lef"} {
-    read_db $build/final.odb
-    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+    # CI writes its abstract from the placed column, under a name of its own
+    set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "final"}]
+    set lef [expr {$source eq "final" ? "$build/$design.lef" : "$build/${design}_$source.lef"}]
+    read_db $build/$source.odb
+    write_abstract_lef -bloat_occupied_layers $lef
 
     # The abstract has no antenna values, so the array's antenna repair would not see the gates
     # behind the pins. Each input pin gets the gate area of the cell inputs on its net, and each
@@ -41,10 +44,10 @@ if {$view eq "lef"} {
             dict set values [$bterm getName] [format "    ANTENNA%sAREA %.4f LAYER Metal1 ;" $kind $sum]
         }
     }
-    set handle [open $build/$design.lef]
+    set handle [open $lef]
     set lines [split [read $handle] \n]
     close $handle
-    set handle [open $build/$design.lef w]
+    set handle [open $lef w]
     set pin ""
     foreach line $lines {
         regexp {^\s*PIN (\S+)} $line -> pin

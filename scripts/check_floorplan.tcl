@@ -58,8 +58,8 @@ if {$::env(LEVEL) eq "array"} {
     item [verdict [expr {$keepout_size > 0 && $keepout_square && abs($keepout_size - $sixth) <= 1.0}]] "keep-out size" \
         [format "%.1f um square (a sixth of the die height is %.1f um)" $keepout_size $sixth]
 } else {
-    puts [format "OPEN aspect ratio: %.0f x %.0f um is 1:%.2f, the height follows from the utilization (about 1:2.5 planned)" \
-        $die_width $die_height [expr {1.0 / $aspect}]]
+    item [verdict [expr {1.0 / $aspect >= 2.3 && 1.0 / $aspect <= 2.7}]] "aspect ratio" \
+        [format "%.2f x %.0f um is 1:%.2f (target about 1:2.5, 1:2.3 to 1:2.7)" $die_width $die_height [expr {1.0 / $aspect}]]
 }
 
 # utilization from the synthesized netlist
@@ -182,6 +182,16 @@ if {$::env(LEVEL) eq "column"} {
         }
     }
     item [verdict [expr {$pairs && ![llength $uneven]}]] "lane heights" "[expr {$pairs - [llength $uneven]}] of $pairs west and east pairs level [lrange $uneven 0 5]"
+
+    set context_y0 [lindex [box_of [lindex [macros_of $context_master] 0]] 1]
+    set crossing {}
+    foreach bterm [$block getBTerms] {
+        if {[string match win_* [$bterm getName]] && [lindex [box_of $bterm] 3] > $context_y0 - $macro_halo} {
+            lappend crossing [$bterm getName]
+        }
+    }
+    item [verdict [expr {![llength $crossing]}]] "lane band" [format "every lane pin below the context memory halo (%.1f um) %s" \
+        [expr {$context_y0 - $macro_halo}] [lrange $crossing 0 5]]
 }
 
 if {$::env(LEVEL) eq "array"} {
@@ -225,14 +235,14 @@ proc orientation_item {name inst expected detail} {
 if {$::env(LEVEL) eq "column"} {
     set context [lindex [macros_of $context_master] 0]
     lassign [box_of $context] x0 y0 x1 y1
-    orientation_item "context memory" $context $context_orientation [format "top at %.1f, core top %.1f" $y1 $core_y1]
+    orientation_item "context memory" $context $context_orientation [format "x %.1f to %.1f, y %.1f to %.1f, core top %.1f" $x0 $x1 $y0 $y1 $core_y1]
     lassign [macros_of $bank_master] bank_0 bank_1
     lassign [box_of $bank_0] a0 b0 a1 b1
     lassign [box_of $bank_1] c0 d0 c1 d1
     orientation_item "operand bank 0" $bank_0 [lindex $bank_orientations 0] [format "x %.1f to %.1f, y %.1f to %.1f" $a0 $a1 $b0 $b1]
     orientation_item "operand bank 1" $bank_1 [lindex $bank_orientations 1] [format "x %.1f to %.1f, y %.1f to %.1f" $c0 $c1 $d0 $d1]
-    set placed [expr {abs($y1 - $core_y1) < 1.0 && $b0 - $core_y0 < 1.0 && $core_x1 - $a1 < 2.0 && $d0 > $b1}]
-    item [verdict $placed] "macro places" [format "context at the north end, banks at the southeast with a %.1f um channel" [expr {$d0 - $b1}]]
+    set placed [expr {abs($y1 - $core_y1) < 1.0 && abs($x0 - $core_x0) < 1.0 && $b0 - $core_y0 < 1.0 && $core_x1 - $a1 < 2.0 && $d0 > $b1}]
+    item [verdict $placed] "macro places" [format "context at the northwest corner, banks at the southeast with a %.1f um channel" [expr {$d0 - $b1}]]
 } else {
     set index 0
     foreach column [macros_of $column_master] {
@@ -309,10 +319,10 @@ proc through_buffers {net} {
         } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
             lappend ends [list pin "[$inst getName]/$pin"]
         } elseif {[string match sg13g2_and2_* $cell]} {
-            set output [[$inst findITerm X] getNet]
-            foreach bterm [$output getBTerms] {
-                if {[$bterm getName] in $::scan_gated_outputs} {
-                    lappend ends [list gated [$bterm getName]]
+            # the gate drives its port through the port buffer
+            foreach end [through_buffers [[$inst findITerm X] getNet]] {
+                if {[lindex $end 0] eq "port" && [lindex $end 1] in $::scan_gated_outputs} {
+                    lappend ends [list gated [lindex $end 1]]
                 }
             }
         }

@@ -1,6 +1,6 @@
 set design cgra_array
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
-set build $build_root/array
+set build [expr {[info exists ::env(ARRAY_BUILD)] ? $::env(ARRAY_BUILD) : "$build_root/array"}]
 set reports $build/reports
 set sdc_files {constraints/array_func.sdc}
 set corners {slow fast}
@@ -11,6 +11,12 @@ set extra_lefs [list $build_root/column/cgra_column.lef]
 set extra_libs [dict create \
     slow [list $build_root/column/cgra_column_slow.lib] \
     fast [list $build_root/column/cgra_column_fast.lib]]
+
+# CI floorplans and places the array on an abstract of its placed column, which has no timing views.
+if {[info exists ::env(COLUMN_LEF)]} {
+    set extra_lefs [list $::env(COLUMN_LEF)]
+    set extra_libs {}
+}
 
 # floorplan
 set column_gap 20.0
@@ -55,7 +61,8 @@ set sram_strap_pitch 20.0
 
 # placement
 set place_density 0.55
-set timing_driven 1
+# without the column's timing views, as in CI, the placement is not timing driven
+set timing_driven [expr {[dict size $extra_libs] > 0}]
 
 # clock tree
 set clock_buffer_distance 150

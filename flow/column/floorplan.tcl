@@ -23,10 +23,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization / $height_ratio)}]
+set die_width [expr {round(($core_width + 2 * $core_margin_x) / 0.48) * 0.48}]
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
 set die_height [expr {round(($core_height + 2 * $core_margin_y) / 10.0) * 10.0}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um at %.0f%%, die %.0f x %.0f um" \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um at %.0f%%, die %.2f x %.0f um" \
     $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}] $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
@@ -41,19 +43,26 @@ set core_y0 [to_um [$core yMin]]
 set core_x1 [to_um [$core xMax]]
 set core_y1 [to_um [$core yMax]]
 
-# context memory at the north end, pins facing south into the datapath
+# The context memory stands turned at the northwest corner with its pin edge facing east into the
+# datapath, so the column can be narrower than the memory is long.
 set context [macros_of $context_master]
 if {[llength $context] != 1} {
     utl::error FLW 10 "expected one $context_master, found [llength $context]"
 }
 set context [lindex $context 0]
-set context_width [to_um [[$context getMaster] getWidth]]
-set context_height [to_um [[$context getMaster] getHeight]]
-set context_x [expr {($die_width - $context_width) / 2}]
-set context_y [expr {$core_y1 - $context_height}]
-place_macro -macro_name [$context getName] -location [list $context_x $context_y] -orientation $context_orientation
+set context_width [to_um [[$context getMaster] getHeight]]
+set context_height [to_um [[$context getMaster] getWidth]]
+set context_x $core_x0
+set context_y [expr {floor(($core_y1 - $context_height) / 0.42) * 0.42}]
+# place_macro checks the core bounds with the unturned size, so the memory is placed in the database.
+$context setOrient $context_orientation
+$context setLocation [um $context_x] [um $context_y]
+$context setPlacementStatus FIRM
+set context_edge [to_um [[$context getBBox] xMax]]
 
-# operand banks on the east side at the south end, pin edges facing each other
+# Operand banks on the east side at the south end, both with their pins up. Bank 1 faces north into
+# the datapath, because with both pin edges in the channel its only exit, west past the banks,
+# overflowed in global routing once the column was narrowed for the turned context memory.
 set banks [macros_of $bank_master]
 if {[llength $banks] != 2} {
     utl::error FLW 11 "expected two $bank_master, found [llength $banks]"
@@ -119,7 +128,7 @@ scan_replace
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
 
 # SRAM read data leaves the macros late in the cycle, so the registers that capture it are fixed
-# in the rows beside each pin edge, under the pin that feeds them, the banks' in their channel.
+# in the rows beside each pin edge, level with the pin that feeds them.
 set row_height [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [to_um [[[lindex [$block getRows] 0] getSite] getWidth]]
 
@@ -132,29 +141,41 @@ proc row_at {y} {
     return NULL
 }
 
-# edge_y is the first row's lower edge, step is +1 to stack rows upward and -1 downward
-proc fix_read_registers {macro pattern edge_y step} {
-    global row_height site_width core_x0 core_x1
-    set read_pins {}
+# read pins as {position iterm}, along x for a horizontal pin edge and along y for a vertical one
+proc read_pins {macro pattern axis} {
+    set pins {}
     foreach iterm [$macro getITerms] {
         if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set box [$iterm getBBox]
-        lappend read_pins [list [expr {([to_um [$box xMin]] + [to_um [$box xMax]]) / 2}] $iterm]
+        if {$axis eq "x"} {
+            lappend pins [list [expr {([to_um [$box xMin]] + [to_um [$box xMax]]) / 2}] $iterm]
+        } else {
+            lappend pins [list [expr {([to_um [$box yMin]] + [to_um [$box yMax]]) / 2}] $iterm]
+        }
     }
+    return [lsort -real -index 0 $pins]
+}
+
+proc read_registers {iterm} {
+    set loads {}
+    foreach sink [[$iterm getNet] getITerms] {
+        set inst [$sink getInst]
+        if {[[$sink getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+            lappend loads [list [$inst getName] $inst]
+        }
+    }
+    return [lmap load [lsort -dictionary -index 0 $loads] {lindex $load 1}]
+}
+
+# edge_y is the first row's lower edge, step is +1 to stack rows upward and -1 downward
+proc fix_read_registers {macro pattern edge_y step} {
+    global row_height site_width core_x0 core_x1
     array set row_end {}
     set fixed 0
-    foreach pair [lsort -real -index 0 $read_pins] {
+    foreach pair [read_pins $macro $pattern x] {
         lassign $pair pin_x iterm
-        set loads {}
-        foreach sink [[$iterm getNet] getITerms] {
-            set inst [$sink getInst]
-            if {[[$sink getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
-                lappend loads [list [$inst getName] $inst]
-            }
-        }
         set level 0
-        foreach load [lsort -dictionary -index 0 $loads] {
-            set inst [lindex $load 1]
+        foreach inst [read_registers $iterm] {
             set width [to_um [[$inst getMaster] getWidth]]
             set x [expr {$core_x0 + round(($pin_x - $width / 2 - $core_x0) / $site_width) * $site_width}]
             while {[info exists row_end($level)] && max($x, $row_end($level)) + $width > $core_x1} {
@@ -179,11 +200,39 @@ proc fix_read_registers {macro pattern edge_y step} {
     return $fixed
 }
 
-set below_context [expr {$core_y0 + floor(($context_y - $macro_halo - $core_y0) / $row_height) * $row_height - $row_height}]
+# Beside a pin edge that faces east each register goes in the row at its pin's height, side by side
+# from edge_x. Two sites are left after each, so that repair can upsize it within the placement padding.
+proc fix_read_registers_east {macro pattern edge_x} {
+    global row_height site_width core_y0 core_x1
+    array set row_end {}
+    set fixed 0
+    foreach pair [read_pins $macro $pattern y] {
+        lassign $pair pin_y iterm
+        set level [expr {int(floor(($pin_y - $core_y0) / $row_height))}]
+        set y [expr {$core_y0 + $level * $row_height}]
+        set row [row_at $y]
+        foreach inst [read_registers $iterm] {
+            set width [to_um [[$inst getMaster] getWidth]]
+            set x [expr {[info exists row_end($level)] ? $row_end($level) : $edge_x}]
+            if {$row eq "NULL" || $x + $width > $core_x1} {
+                utl::error FLW 12 "no room at $y um for [$inst getName]"
+            }
+            set row_end($level) [expr {$x + $width + 2 * $site_width}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation [um $x] [um $y]
+            $inst setPlacementStatus FIRM
+            incr fixed
+        }
+    }
+    return $fixed
+}
+
+set beside_context [expr {$core_x0 + ceil(($context_edge + $macro_halo - $core_x0) / $site_width) * $site_width}]
 set above_bank_0 [expr {$core_y0 + ceil(([to_um [[$bank_0 getBBox] yMax]] + $macro_halo - $core_y0) / $row_height) * $row_height}]
-set below_bank_1 [expr {$core_y0 + floor(([to_um [[$bank_1 getBBox] yMin]] - $macro_halo - $core_y0) / $row_height) * $row_height - $row_height}]
-puts "floorplan: [fix_read_registers $context {B_DOUT*} $below_context -1] context read registers fixed under the context memory"
-puts "floorplan: [fix_read_registers $bank_0 {A_DOUT*} $above_bank_0 1] bank 0 and [fix_read_registers $bank_1 {A_DOUT*} $below_bank_1 -1] bank 1 read registers fixed in the bank channel"
+set above_bank_1 [expr {$core_y0 + ceil(([to_um [[$bank_1 getBBox] yMax]] + $macro_halo - $core_y0) / $row_height) * $row_height}]
+puts "floorplan: [fix_read_registers_east $context {B_DOUT*} $beside_context] context read registers fixed beside the context memory"
+puts "floorplan: [fix_read_registers $bank_0 {A_DOUT*} $above_bank_0 1] bank 0 read registers fixed in the bank channel,\
+    [fix_read_registers $bank_1 {A_DOUT*} $above_bank_1 1] bank 1 read registers above bank 1"
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -200,12 +249,17 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
     -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 10.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# The SRAM supplies run upright on Metal4, so horizontal Metal5 straps cross them and join TopMetal1.
-define_pdn_grid -name sram -macro -cells [list $context_master $bank_master] -halo 2.0 -grid_over_boundary
+# The bank supplies run upright on Metal4, so horizontal Metal5 straps cross them and join TopMetal1.
+define_pdn_grid -name sram -macro -cells $bank_master -halo 2.0 -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
     -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}] -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# The turned context memory has its Metal4 supplies running east to west, so the vertical TopMetal1
+# straps cross them and join them through stacked vias.
+define_pdn_grid -name context -macro -cells $context_master -halo 2.0 -grid_over_boundary
+add_pdn_connect -grid context -layers {Metal4 TopMetal1}
 pdngen
 
 set_routing_layers -signal $signal_layers -clock $signal_layers

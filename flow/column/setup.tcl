@@ -5,16 +5,16 @@ set sdc_files {constraints/column_func.sdc}
 set corners {slow fast}
 
 # floorplan
-set die_width 720.0
+set height_ratio 2.5
 set core_margin_x 4.8
 set core_margin_y 3.78
 set utilization 0.52
 set context_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
-set context_orientation R0
-set bank_orientations {MX R0}
+set context_orientation R90
+set bank_orientations {MX MX}
 set macro_halo 10.0
-set bank_channel 60.0
+set bank_channel 80.0
 set south_pin_limit 290.0
 set lane_layer Metal3
 set south_layers {Metal2 Metal4}
