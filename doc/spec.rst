@@ -83,8 +83,11 @@ in between.
      - 1
      - sequencer records
 
-That is 15 macros. No macro is turned by 90 degrees, because their supply pins
-run upright on Metal4 and are joined by horizontal Metal5 straps.
+That is 15 macros. The context memory is turned by 90 degrees (R90), so that
+the column width can follow from its aspect. Its Metal4 supply pins then run
+east to west and are joined to the vertical TopMetal1 straps by stacked vias.
+The other memories stand in R0 or MX, and their upright Metal4 supply pins are
+joined by horizontal Metal5 straps.
 
 Column
 ------
@@ -681,15 +684,14 @@ traffic resumes in the same order when ``so_ready`` returns.
 Floorplan and clocking
 ----------------------
 
-The positions and heights in this section are those of the first estimate.
-The outlines as built follow from the first synthesis and are given under
-Recomputed from the first synthesis, and the order of the parts from south to
-north is unchanged.
+The positions and heights in this section are those of the floorplan as
+built from the first synthesis (Recomputed from the first synthesis).
 
 Column floorplan
 ~~~~~~~~~~~~~~~~
 
-The column is 720 x 1,800 um (1:2.5), placed in R0. From south to north:
+The column is 678.24 x 1,680 um (1:2.48). Its width follows from 1:2.5 at
+52% utilization, rounded to the 0.48 um site. From south to north:
 
 .. list-table::
    :header-rows: 1
@@ -697,48 +699,53 @@ The column is 720 x 1,800 um (1:2.5), placed in R0. From south to north:
 
    * - Height (um)
      - Contents
-   * - 0 to 470
-     - operand bank pair on the east side (bank 0 MX below, bank 1 R0 above,
-       pin edges facing each other, capture flops between them), and west of
-       it the south interface registers, the address generators and every
-       south-edge pin
-   * - 470 to 1,560
+   * - 0 to 486
+     - operand bank pair on the east side, both in MX with their pins up:
+       bank 0 below, with its capture flops in the 80 um channel above it,
+       and bank 1 above, with its capture flops in the rows above it. West of
+       the banks are the south interface registers, the address generators
+       and every south-edge pin
+   * - 486 to 979
      - datapath and window band: DPUs, register files and operand
        multiplexers around the straight lane feedthroughs, with the lane pins
        at identical heights on the west and east edges
-   * - 1,560 to 1,580
-     - shadow and active context registers under the context memory pins
-   * - 1,580 to 1,800
-     - context memory, R0, pins facing south
+   * - 979 to 1,680
+     - context memory in R90 at the west edge (x = 4.8 to 224.6 um, y = 988.7
+       to 1,674.2 um), pins facing east, with the shadow register in the rows
+       beside its pin edge, level with the pins that feed it, and the
+       datapath continuing east of it
 
-The banks block Metal1 to Metal4 over the east 430 um of the south edge, so
-every south-edge pin lies in the west 290 um, with ``core_clk`` and
-``core_rst_n`` in the middle of that stretch. The south edge carries 203 pins
+The banks and their halo block Metal1 to Metal4 over the east 432 um of the
+south edge, so every south-edge pin lies in the west 242 um, with ``core_clk``
+at x = 125 um in the middle of that stretch. The south edge carries 203 pins
 (130 ``xb_``, 51 ``ctx_``, 2 ``ctl_``, 18 test, 2 clock and reset), which is
-one pin per 1.4 um of the 290 um on a single layer. Each lane edge carries 128
-pins over 1,090 um. Columns route Metal1 to Metal5. Their grid is horizontal
-Metal5 straps, which also cross the SRAM supply pins, and vertical TopMetal1
-straps, which are the column's supply pins.
+one pin per 1.15 um, alternating between Metal2 and Metal4. Each lane edge carries 128 pins over the 482 um between
+bank 1 and the context memory, at a pitch of 3.77 um. Bank 1 faces north
+because the channel's only exit is west past the banks, and with both banks
+reading into it global routing overflowed there. Columns route Metal1 to
+Metal5. Their grid is vertical TopMetal1 straps, which are the column's supply
+pins and also cross the turned context memory's supply pins, and horizontal
+Metal5 straps over the banks.
 
 Array floorplan
 ~~~~~~~~~~~~~~~
 
-The die is 2,980 x 2,320 um. The columns sit side by side in R0 at the north
-edge, from x = 20 + 740c to 740 + 740c um for column *c*, with their south
-edges at y = 510 um. The south band below them holds the top's logic and
-memories. A keep-out of 385 x 385 um at the southeast corner (x from 2,595 um,
-y up to 385 um) is blocked on all layers for the die's process monitor and
-thermal sensor.
+The die is 2,813 x 2,124 um. The columns sit side by side in R0 at the north
+edge, from x = 19.7 + 697.9c to 697.9 + 697.9c um for column *c*, with their
+south edges at y = 423.4 um. The south band below them holds the top's logic
+and memories. A keep-out of 354 x 354 um at the southeast corner (x from
+2,459 um, y up to 354 um) is blocked on all layers for the die's process
+monitor and thermal sensor.
 
 The two sample buffers and the program memory line the south edge from the
 west (buffer 0, buffer 1, program memory, in MX with pins north, ending at
-x = 2,046 um). The crossbar, the sequencer and the stream logic sit in the
-319 um above them, and the register port logic sits between the program
+x = 2,071 um). The crossbar, the sequencer and the stream logic sit in the
+228 um above them, and the register port logic sits between the program
 memory and the keep-out, next to the ``reg_`` pins on the south edge. The
 ``si_`` pins are on the west edge of the band next to buffer 0. The ``so_``
-pins are on the east edge in the 125 um between the keep-out and the columns,
+pins are on the east edge in the 69 um between the keep-out and the columns,
 and the ``so_`` route runs north of the keep-out. The south pins of
-``u_column_3`` end at x = 2,530 um, 65 um west of the keep-out.
+``u_column_3`` end at x = 2,355 um, 104 um west of the keep-out.
 
 The array routes signals up to TopMetal1, and its power is on TopMetal2, in
 horizontal straps over everything except the keep-out, joined to the columns'
@@ -750,11 +757,11 @@ than 5 um keep 5 um apart where they run side by side for more than 50 um
 Clock structure
 ~~~~~~~~~~~~~~~
 
-Each column builds its own tree from its ``core_clk`` pin at x = 145 um on its
+Each column builds its own tree from its ``core_clk`` pin at x = 125 um on its
 south edge. The array drives a balanced trunk from its ``core_clk`` pin on the
 south edge to the four column clock pins and to its own tree. The column pins
-lie at x = 165, 905, 1,645 and 2,385 um, so the trunk is an H with its centre
-at x = 1,275 um, branching to x = 535 and 2,015 um and from there 370 um to
+lie at x = 145, 843, 1,541 and 2,238 um, so the trunk is an H with its centre
+at x = 1,192 um, branching to x = 494 and 1,889 um and from there 349 um to
 each pin. The array delays its own registers to the columns' mean internal
 latency. SRAM clock pins may arrive early to give the read paths room, and they
 stay inside the insertion bound.
@@ -873,8 +880,9 @@ Recomputed from the first synthesis
 The first synthesis gave 20,880 column cells (271,283 um\ :sup:`2` of
 standard cells) and 7,433 cells of the top's own logic (143,021 um\ :sup:`2`),
 so the average cell is about 13 um\ :sup:`2` instead of 22. The outlines were
-recomputed at the same utilization targets, with the column width still set by
-the context memory. The keep-out stays a sixth of the die height.
+recomputed at the same utilization targets. The context memory is turned, so
+the column width follows from the 1:2.5 aspect instead of the memory's length.
+The keep-out stays a sixth of the die height.
 
 .. list-table::
    :header-rows: 1
@@ -888,28 +896,30 @@ the context memory. The keep-out stays a sixth of the die height.
      - 581,347 um\ :sup:`2`
    * - Column outline
      - 720 x 1,800 um (1:2.5)
-     - 720 x 1,580 um (1:2.2)
+     - 678.24 x 1,680 um (1:2.48)
    * - Top's own cells and macros
      - 687,845 um\ :sup:`2`
      - 522,874 um\ :sup:`2`
    * - South band
      - 510 um
-     - 389 um
+     - 418 um
    * - Keep-out
      - 385 um
-     - 333 um
+     - 354 um
    * - Die
      - 2,980 x 2,320 um (1.28:1)
-     - 2,980 x 1,998 um (1.49:1)
+     - 2,813 x 2,124 um (1.32:1)
    * - Gap between keep-out and columns
      - 125 um
-     - 56 um
+     - 69 um
 
-The die is therefore wider than the planned 1.3:1, because the utilization
-targets fix the column and band heights while the column width is fixed by the
-context memory. The south pins of ``u_column_3`` still lie west of the
-keep-out, so its crossbar route runs straight north, and the ``so_`` output
-registers fill the rows between the keep-out and the column.
+The recomputed column is 1:2.48 and the die 1.32:1. The column width is
+(581,347 / 0.52 / 2.5)\ :sup:`1/2` plus the two 4.8 um core margins, rounded
+to the site, and the die width is four columns, three 20 um channels and two
+20 um margins, with the channels rounded down to the 0.48 um track grid. The
+south pins of ``u_column_3`` still lie west of the keep-out, so its crossbar
+route runs straight north, and the ``so_`` output registers fill the rows
+between the keep-out and the column.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -218,3 +218,23 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - -
      - own_checks_third
+   * - Context memory turned, attempt 3
+     - column
+     - global route, after repair
+     - -0.216
+     - -0.70
+     - +0.006
+     - 0
+     - -
+     - 389,310
+     - floorplan_aspect
+   * - Context memory turned, on the column's abstract
+     - array
+     - placement
+     - +0.528
+     - 0
+     - -0.383
+     - -
+     - -
+     - 198,312
+     - floorplan_aspect

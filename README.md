@@ -82,7 +82,9 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 column flow through global placement with its constraint and layout checks,
-the floorplan check (and its run on a wrong setting, which must fail), and
+the floorplan check (and its run on a wrong setting, which must fail), the
+array floorplan and placement on an abstract of the placed column with the
+array's floorplan check (and its run on a wrong column orientation), and
 `signoff run --early` on the placed column and the synthesized array.
 
 `make layout` takes both levels to GDS, and `make views-column` writes the
