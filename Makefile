@@ -259,7 +259,7 @@ check-floorplan: $(COLUMN)/3_1_global.odb
 	$(call openroad,scripts/check_floorplan.tcl,$(COLUMN)/logs/check_floorplan.log,LEVEL=column DATABASE=$<)
 	@grep -E "^(PASS|FAIL|OPEN|N/A)" $(COLUMN)/logs/check_floorplan.log
 
-check-floorplan-array: $(ARRAY)/3_1_global.odb
+check-floorplan-array: $(ARRAY)/3_place.odb
 	$(call openroad,scripts/check_floorplan.tcl,$(ARRAY)/logs/check_floorplan.log,LEVEL=array DATABASE=$<)
 	@grep -E "^(PASS|FAIL|OPEN|N/A)" $(ARRAY)/logs/check_floorplan.log
 

@@ -50,6 +50,7 @@ if {[llength $context] != 1} {
     utl::error FLW 10 "expected one $context_master, found [llength $context]"
 }
 set context [lindex $context 0]
+# footprint once turned
 set context_width [to_um [[$context getMaster] getHeight]]
 set context_height [to_um [[$context getMaster] getWidth]]
 set context_x $core_x0
