@@ -327,7 +327,7 @@ signoff: layout views-column
 ci: ci-signoff ci-flow check-floorplan-bad ci-floorplan-array check-floorplan-array-bad ci-early
 
 clean:
-	rm -rf $(COLUMN) $(ARRAY)
+	rm -rf $(COLUMN) $(ARRAY) $(ARRAY_CI)
 
 # own checks of what signoff does not judge, each reading what the build has reached
 OWN ?= $(BUILD)/own
