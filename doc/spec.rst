@@ -145,9 +145,10 @@ Context unit
 
 Operand banks
    Two single-port banks share one address generator set by the context. A
-   64-bit crossbar word writes both banks at once (32 bits each). The read
-   data is captured by flip-flops placed in the channel between the two
-   banks.
+   64-bit crossbar word writes both banks at once (32 bits each). Both banks
+   have their pins up, and each bank's read data is captured by flip-flops
+   placed in the rows just above its pin edge, bank 0's in the channel
+   between the banks.
 
 Column pipeline
 ~~~~~~~~~~~~~~~

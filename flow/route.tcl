@@ -69,6 +69,10 @@ switch $step {
         repair_design -slew_margin 15 -cap_margin 15
         reroute_changes
         repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_gate_cloning
+        puts "route: [remove_buffer_chains 4] buffers in chains removed"
+        estimate_parasitics -global_routing
+        repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+        puts "route: [remove_buffer_chains 4] buffers in chains removed after the second repair"
         repair_timing -hold -hold_margin $route_hold_margin
         reroute_changes
 

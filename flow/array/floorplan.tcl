@@ -129,7 +129,11 @@ proc place_edge {names side from to layers} {
 place_edge [concat si_valid si_ready [port_bits si_data*]] WEST [expr {$sram_top + 2 * $macro_halo}] [expr {$column_y - $macro_halo}] $edge_layers
 set so_pins [concat so_valid so_ready [port_bits so_data*]]
 set so_pin_y0 [expr {$keepout_size + 2.0}]
-place_edge $so_pins EAST $so_pin_y0 [expr {$so_pin_y0 + [llength $so_pins] * $so_pin_pitch}] $edge_layers
+set so_pin_y1 [expr {$so_pin_y0 + [llength $so_pins] * $so_pin_pitch}]
+if {$so_pin_y1 > $column_y - $macro_halo} {
+    utl::error FLW 22 [format "so_ pins reach %.1f um, above the gap below the columns (%.1f um)" $so_pin_y1 [expr {$column_y - $macro_halo}]]
+}
+place_edge $so_pins EAST $so_pin_y0 $so_pin_y1 $edge_layers
 
 # register port, clocks, resets and test pins on the south edge between the program memory and the keep-out
 set south_x0 [expr {$program_x1 + 2 * $macro_halo}]

@@ -33,7 +33,7 @@ set program_orientation MX
 set macro_gap 40.0
 set macro_halo 10.0
 set edge_layers {Metal3 Metal5}
-set so_pin_pitch 2.52
+set so_pin_pitch 1.26
 set south_layers {Metal2 Metal4}
 
 # scan: clock, chain count, first and last pin of each chain

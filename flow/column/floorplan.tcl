@@ -246,8 +246,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# The turned memory's short VDD! shapes along its pin edge are reached only by a TopMetal1 strap
+# that crosses them, so the straps are offset to put a VDD strap at their middle. Straps stand
+# centred on the offset, ground first, and power half a pitch later.
+set pin_edge_shapes {}
+foreach pair [[$context findITerm VDD!] getGeometries] {
+    set box [lindex $pair 1]
+    if {[to_um [$box xMin]] > $context_x + 1.0} {
+        lappend pin_edge_shapes [list [to_um [$box xMin]] [to_um [$box xMax]]]
+    }
+}
+set pin_edge_shapes [lsort -unique $pin_edge_shapes]
+if {[llength $pin_edge_shapes] != 1} {
+    utl::error FLW 13 "expected one span of VDD! shapes at the context memory's pin edge, found $pin_edge_shapes"
+}
+lassign [lindex $pin_edge_shapes 0] shapes_x0 shapes_x1
+set strap_offset [expr {fmod(($shapes_x0 + $shapes_x1) / 2 - $core_x0 - $strap_pitch / 2 + 10 * $strap_pitch, $strap_pitch)}]
+set strap_offset [expr {round($strap_offset / 0.01) * 0.01}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 10.0 -extend_to_boundary
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # The bank supplies run upright on Metal4, so horizontal Metal5 straps cross them and join TopMetal1.
@@ -262,6 +279,20 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 define_pdn_grid -name context -macro -cells $context_master -halo 2.0 -grid_over_boundary
 add_pdn_connect -grid context -layers {Metal4 TopMetal1}
 pdngen
+
+set crossing 0
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+        if {[to_um [$box xMin]] >= $shapes_x0 && [to_um [$box xMax]] <= $shapes_x1} {
+            incr crossing
+        }
+    }
+}
+if {!$crossing} {
+    utl::error FLW 14 "no VDD strap lies on the context memory's VDD! shapes at [format %.2f $shapes_x0] to [format %.2f $shapes_x1] um"
+}
+puts [format "floorplan: straps offset %.2f um, %d VDD strap over the context memory's pin edge" $strap_offset $crossing]
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
 

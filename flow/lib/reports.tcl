@@ -183,3 +183,64 @@ proc delay_early_leaves {leaves target window cell prefix} {
     }
     return $added
 }
+
+# repair_timing can string dozens of single-fanout rebuffer cells on a side path and then fail
+# on it. Runs of at least min_length such cells are removed.
+proc remove_buffer_chains {min_length} {
+    set next {}
+    set fed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+            dict set next [$inst getName] [[lindex $loads 0] getName]
+            dict set fed [[lindex $loads 0] getName] 1
+        }
+    }
+    set chains {}
+    set count 0
+    foreach name [dict keys $next] {
+        if {[dict exists $fed $name]} continue
+        set chain [list $name]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $min_length} {
+            lappend chains $chain
+        }
+    }
+    # remove_buffers crashed on such runs (SIGSEGV in UnbufferMove), so each run is cut out by
+    # hand: its loads go back to the net ahead of it, and its cells and inner nets are destroyed.
+    set block [ord::get_db_block]
+    foreach chain $chains {
+        set first [$block findInst [lindex $chain 0]]
+        set last [$block findInst [lindex $chain end]]
+        set input [[$first findITerm A] getNet]
+        set output [[$last findITerm X] getNet]
+        if {[llength [$output getBTerms]]} continue
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        set inner {}
+        foreach name $chain {
+            set inst [$block findInst $name]
+            lappend inner [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+        }
+        foreach net $inner {
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr count [llength $chain]
+    }
+    return $count
+}
