@@ -187,6 +187,87 @@ specification. Runs are testbench runs selected with ``+test=NAME``.
        ``reg_rdata`` = 0 after the core reset ends.
      - reset_core
 
+Floorplan review
+----------------
+
+The column floorplan with the context memory turned by 90 degrees, and the
+array outline that follows from it, were read against the requirements and
+the specification before the full pass. Cases F1 to F8 were shown with
+figures measured on the trial databases or computed from the kit's LEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The turned memory's 372 Metal2 signal pins stand in one column along
+       its east edge, down to 0.51 um apart. No Metal2 track reaches them
+       without crossing a neighbour, and 142 of them have no Metal3 track
+       within their 0.26 um height (DRT-0418 on 131 pins), so routability
+       rests on off-track access that no trial had routed.
+     - serious
+     - None in the floorplan. The router's pin access found an access point
+       for every pin, and the full pass routes the column in detail.
+     - detailed routing of the column in the release run, its violation
+       count, and DRC and LVS in the column's signoff run
+   * - F2
+     - The memory's 32 short ``VDD!`` shapes at its pin edge (177.5 to
+       224.6 um) were joined only because a TopMetal1 strap happened to
+       overlap the macro by 1.77 um. A shift of about 2 um in any offset
+       would have left them open, and no check would have seen it.
+     - serious
+     - The column's TopMetal1 straps are offset so that a VDD strap lies on
+       the middle of those shapes, and the floorplan stops (FLW-14) when
+       none does.
+     - column floorplan log, and the IR drop of the column's signoff run
+   * - F3
+     - Lane pins at identical heights on both edges, below the memory's
+       halo.
+     - none
+     - All 128 pairs matched, 3.36 to 3.78 um apart, 12 um clear of the
+       halos of bank 1 and the memory.
+     - column floorplan check
+   * - F4
+     - ``ctx_`` pins lie 1,150 to 1,871 um from port A.
+     - none
+     - The inputs are registered near the edge before that distance, and
+       the worst used 0.82 ns of the 5.24 ns inside the column.
+     - column signoff run, input timing
+   * - F5
+     - Read data of the turned memory must reach flip-flops within about
+       100 um with no logic between.
+     - none
+     - All 32 ``B_DOUT`` bits go straight to 123 fixed registers, the
+       farthest 67.5 um from its pin.
+     - column floorplan log
+   * - F6
+     - The ``so_`` pins at 2.52 um reached 440.8 um, above the columns'
+       halo at 410.8 um, so 12 of them stood beside ``u_column_3``
+       against the requirement that they lie above the keep-out.
+     - moderate
+     - The pins are 1.26 um apart on alternating Metal3 and Metal5 from
+       2 um above the keep-out, and the floorplan stops (FLW-22) when they
+       would reach the columns' halo.
+     - array floorplan log and the array's floorplan check
+   * - F7
+     - Chains stay under 1,400 flops.
+     - none
+     - 8 chains of 264 or 265 flops in each column, 1,286 in the longest
+       array chain, unchanged by the floorplan.
+     - scan shift simulation
+   * - F8
+     - The specification placed the bank read registers in the channel
+       between the banks, while the new floorplan turns bank 1 to face
+       north and puts its registers above it.
+     - minor
+     - The specification describes the registers as placed.
+     - column floorplan log
+
 Status of the covering runs
 ---------------------------
 

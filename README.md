@@ -82,10 +82,12 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 column flow through global placement with its constraint and layout checks,
-the floorplan check (and its run on a wrong setting, which must fail), the
-array floorplan and placement on an abstract of the placed column with the
-array's floorplan check (and its run on a wrong column orientation), and
-`signoff run --early` on the placed column and the synthesized array.
+the column's floorplan check, the array's floorplan check on an array placed
+from an abstract of the placed column (without the column's timing views),
+each of the two floorplan checks on a wrong setting, which must fail, the
+queue proof and its refusal, and `signoff run --early` on the placed column
+and the synthesized array. A clean-clone dry run with an empty HOME and
+`CI=true` took 17.5 minutes beside a full build.
 
 `make layout` takes both levels to GDS, and `make views-column` writes the
 column's abstract and its Liberty at slow, typical and fast.
