@@ -316,16 +316,17 @@ ci-early: $(COLUMN)/3_1_global.odb $(ARRAY)/1_synth.v
 
 # full sign-off of both levels from the layout, then the project's own checks; every part runs,
 # and the target fails at the end if any part failed. The column's run goes beside the array's
-# flow, and the array's run after both, since its level check reads the column's report.
+# flow, and the array's run after both, since its level check reads the column's report. Each
+# run writes its figures to runs/signoff.csv, which its record check then holds it to.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 
 $(SIGNOFF_STATUS)/column: final-column views-column
 	@mkdir -p $(@D)
-	signoff run signoff/column.toml -j $(SIGNOFF_CORES); echo $$? > $@
+	signoff run signoff/column.toml -j $(SIGNOFF_CORES) --record; echo $$? > $@
 
 $(SIGNOFF_STATUS)/array: final-array $(SIGNOFF_STATUS)/column
 	@mkdir -p $(@D)
-	signoff run signoff/array.toml -j $(SIGNOFF_CORES); echo $$? > $@
+	signoff run signoff/array.toml -j $(SIGNOFF_CORES) --record; echo $$? > $@
 
 signoff-levels: $(SIGNOFF_STATUS)/column $(SIGNOFF_STATUS)/array
 
