@@ -159,7 +159,9 @@ Column ports
 
 The column ``cgra_column`` is placed as ``u_column_0`` to ``u_column_3``, west
 to east. Every south-edge port other than the test ports is registered in the
-column at the edge, and likewise in the array. The lane ports are not
+column at the edge, and likewise in the array. In the column a port buffer
+stands between such a pin and its register, and in the array a boundary
+buffer stands beside the pin. The lane ports are not
 registered: ``win_*_in`` passes through the hop multiplexers and into the
 operand multiplexers, and ``win_*_out`` comes from the hop multiplexers. Lane
 ``k`` of a 64-bit lane port is bits 16k + 15 to 16k.

@@ -720,11 +720,14 @@ The column is 678.24 x 1,680 um (1:2.48). Its width follows from 1:2.5 at
 The banks and their halo block Metal1 to Metal4 over the east 432 um of the
 south edge, so every south-edge pin lies in the west 242 um, with ``core_clk``
 at x = 125 um in the middle of that stretch. The south edge carries 203 pins
-(130 ``xb_``, 51 ``ctx_``, 2 ``ctl_``, 18 test, 2 clock and reset), which is
-one pin per 1.15 um, alternating between Metal2 and Metal4. Each lane edge carries 128 pins over the 482 um between
-bank 1 and the context memory, at a pitch of 3.77 um. Bank 1 faces north
-because the channel's only exit is west past the banks, and with both banks
-reading into it global routing overflowed there. Columns route Metal1 to
+(130 ``xb_``, 51 ``ctx_``, 2 ``ctl_``, 18 test, 2 clock and reset) on the
+0.48 um grid, alternating between Metal2 and Metal4. The 137 pins west of the
+clock stand at an average of 0.84 um, and the 65 ``xb_rvalid`` and
+``xb_rdata`` pins east of it at 1.78 um. Each lane edge carries 128 pins on
+Metal3 over the 482 um between bank 1 and the context memory, at a pitch of
+3.77 um. Bank 1 faces north because the channel's only exit is west past the
+banks, and with both banks reading into it global routing overflowed there.
+Columns route Metal1 to
 Metal5. Their grid is vertical TopMetal1 straps, which are the column's supply
 pins and also cross the turned context memory's supply pins, and horizontal
 Metal5 straps over the banks.
@@ -744,10 +747,13 @@ west (buffer 0, buffer 1, program memory, in MX with pins north, ending at
 x = 2,071 um). The crossbar, the sequencer and the stream logic sit in the
 228 um above them, and the register port logic sits between the program
 memory and the keep-out, next to the ``reg_`` pins on the south edge. The
-``si_`` pins are on the west edge of the band next to buffer 0. The ``so_``
-pins are on the east edge in the 69 um between the keep-out and the columns,
-and the ``so_`` route runs north of the keep-out. The south pins of
-``u_column_3`` end at x = 2,355 um, 104 um west of the keep-out.
+``si_`` pins are on the west edge of the band, from 20 um above buffer 0 up
+to the columns' halo (y = 218 to 410 um). The ``so_`` pins are on the east
+edge in the 69 um between the keep-out and the columns, at 1.26 um pitch
+alternating between Metal3 and Metal5, from 2 um above the keep-out
+(y = 356.6 to 398.2 um), and the ``so_`` route runs north of the
+keep-out. The south pins of ``u_column_3`` end at x = 2,355 um, 104 um west
+of the keep-out.
 
 The array routes signals up to TopMetal1, and its power is on TopMetal2, in
 horizontal straps over everything except the keep-out, joined to the columns'
@@ -762,7 +768,7 @@ Clock structure
 Each column builds its own tree from its ``core_clk`` pin at x = 125 um on its
 south edge. The array drives a balanced trunk from its ``core_clk`` pin on the
 south edge to the four column clock pins and to its own tree. The column pins
-lie at x = 145, 843, 1,541 and 2,238 um, so the trunk is an H with its centre
+lie at x = 145, 843, 1,541 and 2,239 um, so the trunk is an H with its centre
 at x = 1,192 um, branching to x = 494 and 1,889 um and from there 349 um to
 each pin. The array delays its own registers to the columns' mean internal
 latency. SRAM clock pins may arrive early to give the read paths room, and they
@@ -868,8 +874,9 @@ Array outline
      - 510 - 385 um
      - 125 um
 
-The north margin is 10 um because the north edge has no pins and no supply
-feed. The gap above the keep-out carries the ``so_`` route and pins.
+The estimate took a north margin of 10 um because the north edge has no pins
+and no supply feed. The floorplan keeps the 20 um of the side margins there
+as well. The gap above the keep-out carries the ``so_`` route and pins.
 
 Utilization is standard-cell plus macro area over core area, measured at the
 floorplan from the synthesized netlist. For the column the core area is the
@@ -932,31 +939,37 @@ A count is of placed standard cells without fill, antenna diodes included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 12 12 14 12 30
 
    * - Level
      - Planned
      - Synthesis
      - Added in layout
      - Placed
+     - Placed, release layout
    * - Column
      - 16,500
      - 20,754
      - 7,224
      - 27,978
+     - TBD(column cells placed; logic total of make cell-kinds on the
+       release run)
    * - Array top's own cells
      - 14,000
      - 7,426
      - 5,186
      - 12,612
+     - TBD(array top cells placed; logic total of make cell-kinds on the
+       release run)
 
 ``DPU_COUNT`` stays at 4. The throughput of 16 multiply-accumulates and one
 sample in and out per cycle needs four DPUs in each of the four columns, and 3
 would give 12 MACs per cycle. No function is added to the array top to reach
 its estimate, and none is taken from the column to meet its own. The column
 is over its estimate already at synthesis. The outlines were sized from the
-synthesized area and are locked, and the third pass was placed and routed in
-them.
+synthesized area. The third pass was placed and routed at 720 x 1,580 um for
+the column and 2,980 x 1,998 um for the die, and the release layout in the
+recomputed outlines of 678.24 x 1,680 um and 2,812.96 x 2,124 um.
 
 Most of the cells added in layout follow rules that hold in context as well.
 These are the Liberty fanout limit of 8, which sign-off applies to every net
@@ -966,8 +979,10 @@ pin, the clock tree with its balance buffers, and the buffer that sign-off
 requires at every switching port. The column's constraints are more
 pessimistic than its context only in the minimum input delay of 0.0 ns,
 which accounts for at most the 28 hold buffers on paths from an input port.
-The driving cell and the 10 fF load on the ports reach no further than the
-port buffers.
+On the third pass the driving cell and the 10 fF load on the column's ports
+reached no further than the port buffers. The column's outputs now carry
+15 fF, and its inputs a driver with 1.0 ns at its own input (Boundary
+conditions).
 
 Port budgets
 ~~~~~~~~~~~~
