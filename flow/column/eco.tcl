@@ -59,9 +59,10 @@ repair_timing -setup -setup_margin $post_setup_margin -repair_tns 100 -skip_buff
 repair_timing -hold -hold_margin $post_hold_margin
 
 # Repair leaves a few misses that only the routed wires show: an SRAM input over its slew
-# limit, a buffer over its capacitance limit and a lane feedthrough whose o21ai has no larger
-# size. Each missed input pin gets a buffer beside it and each missed driver goes one size up.
-# On a path that still misses setup, every cell tries each size of its family, and the
+# limit, a buffer routed long and a lane feedthrough whose o21ai has no larger size. Each
+# driver over a limit, or driving a pin over the slew limit, goes up as many sizes as the miss
+# needs (each size doubles the drive), and a driver without a larger size gets a buffer beside
+# it. On a path that still misses setup, every cell tries each size of its family, and the
 # size that gives the endpoint the most slack stays.
 proc family_sizes {inst} {
     set master [[$inst getMaster] getName]
@@ -84,18 +85,75 @@ proc family_sizes {inst} {
     }
     return [lmap size [lsort -integer [dict keys $sizes]] {dict get $sizes $size}]
 }
-proc upsize {inst} {
-    set sizes [family_sizes $inst]
-    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-    if {$index >= 0 && $index + 1 < [llength $sizes]} {
-        replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
-        return 1
-    }
-    return 0
-}
 # worst and total setup slack, the second in thousandths so that it only breaks ties
 proc setup_score {} {
     return [expr {[sta::worst_slack -max] + 0.001 * [sta::total_negative_slack -max]}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+}
+proc strengthen {driver steps} {
+    global buffered
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch]} {
+        return 0
+    }
+    set sizes [family_sizes $inst]
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$index >= 0 && $index + 1 < [llength $sizes]} {
+        replace_cell [$inst getName] [lindex $sizes [expr {min($index + $steps, [llength $sizes] - 1)}]]
+        return 1
+    }
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} {
+            lappend loads [pin_name $iterm]
+        }
+    }
+    if {![llength $loads]} {
+        return 0
+    }
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
+        -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
+    incr buffered
+    return 0
+}
+
+# An input held by case analysis in the flow (test_mode) gets no port buffer and no repair,
+# so its net runs up the column from the pin. Its loads are grouped by six along y, each group
+# gets a buffer at its centre, and a strong buffer at the pin drives the groups.
+proc tree_for_port {net} {
+    global buffered
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y [pin_name $iterm]]
+        }
+    }
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 6} {
+        set group [lrange $loads $first [expr {$first + 5}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
+            -location [list [to_um $x] [to_um $y]] -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
+        incr buffered
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [pin_name $iterm]
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] \
+        -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
+    incr buffered
 }
 
 utl::teeStringBegin
@@ -103,19 +161,26 @@ report_check_types -max_slew -max_capacitance -violators
 set checks [utl::teeStringEnd]
 set buffered 0
 set resized 0
+set done {}
 foreach line [split $checks \n] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name limit actual]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [$pin is_hierarchical]} continue
+    if {$pin eq "" || [$pin is_hierarchical] || $limit <= 0} continue
     set iterm [sta::sta_to_db_pin $pin]
-    if {[$iterm isInputSignal]} {
-        set box [$iterm getBBox]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-            -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name eco_slew_$buffered -net_name eco_slew_$buffered
-        incr buffered
-    } else {
-        incr resized [upsize [$iterm getInst]]
+    if {$iterm eq "NULL"} continue
+    set driver [expr {[$iterm isInputSignal] ? [driver_of $iterm] : $iterm}]
+    if {$driver eq "NULL"} {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] && ![dict exists $done [$net getName]]} {
+            dict set done [$net getName] 1
+            tree_for_port $net
+        }
+        continue
     }
+    if {[dict exists $done $driver]} continue
+    dict set done $driver 1
+    set steps [expr {max(1, int(ceil(log(1.25 * $actual / $limit) / log(2))))}]
+    incr resized [strengthen $driver $steps]
 }
 # the cells of the failing paths are collected first, since a timing update drops the paths
 set candidates {}
@@ -143,7 +208,7 @@ dict for {name inst} $candidates {
         incr resized
     }
 }
-puts [format "eco: %d buffers at slew misses, %d cells resized" $buffered $resized]
+puts [format "eco: %d drive buffers, %d cells resized" $buffered $resized]
 detailed_placement
 
 set nets {}
