@@ -327,11 +327,11 @@ SIGNOFF_STATUS := $(BUILD)/signoff/status
 
 $(SIGNOFF_STATUS)/column: final-column views-column
 	@mkdir -p $(@D)
-	signoff run signoff/column.toml -j $(SIGNOFF_CORES) --record; echo $$? > $@
+	status=0; signoff run signoff/column.toml -j $(SIGNOFF_CORES) --record || status=$$?; echo $$status > $@
 
 $(SIGNOFF_STATUS)/array: final-array $(SIGNOFF_STATUS)/column
 	@mkdir -p $(@D)
-	signoff run signoff/array.toml -j $(SIGNOFF_CORES) --record; echo $$? > $@
+	status=0; signoff run signoff/array.toml -j $(SIGNOFF_CORES) --record || status=$$?; echo $$status > $@
 
 signoff-levels: $(SIGNOFF_STATUS)/column $(SIGNOFF_STATUS)/array
 
