@@ -117,9 +117,9 @@ $(COLUMN)/5_4_eco.inputs: $(COLUMN)/5_3_post.odb flow/column/eco.tcl $(COLUMN_SE
 	$(stamp)
 $(COLUMN)/5_5_eco.inputs: $(COLUMN)/5_4_eco.odb flow/column/eco.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
-$(COLUMN)/5_6_clock.inputs: $(COLUMN)/5_5_eco.odb flow/column/clock_fanout.tcl $(COLUMN_SETUP) FORCE
+$(COLUMN)/5_6_last.inputs: $(COLUMN)/5_5_eco.odb flow/column/last_round.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
-$(COLUMN)/final.inputs: $(COLUMN)/5_6_clock.odb flow/final.tcl $(COLUMN_SETUP) FORCE
+$(COLUMN)/final.inputs: $(COLUMN)/5_6_last.odb flow/final.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
 
 $(COLUMN)/5_1_grt.odb: $(COLUMN)/5_1_grt.inputs
@@ -138,15 +138,17 @@ $(COLUMN)/5_4_eco.odb: $(COLUMN)/5_4_eco.inputs
 $(COLUMN)/5_5_eco.odb: $(COLUMN)/5_5_eco.inputs
 	$(call openroad,flow/column/eco.tcl,$(COLUMN)/logs/5_5_extract.log,STEP=extract INPUT=5_4_eco OUTPUT=5_5_eco)
 	$(call openroad,flow/column/eco.tcl,$(COLUMN)/logs/5_5_eco.log,STEP=repair INPUT=5_4_eco OUTPUT=5_5_eco)
-# a clock driver over the fanout limit, which the tree builder left, is split in place
-$(COLUMN)/5_6_clock.odb: $(COLUMN)/5_6_clock.inputs
-	$(call openroad,flow/column/clock_fanout.tcl,$(COLUMN)/logs/5_6_clock.log,INPUT=5_5_eco OUTPUT=5_6_clock)
+# a last round on the extracted wires of the second, which sizes cells without adding any, and
+# splits a clock driver that the tree builder left over the fanout limit
+$(COLUMN)/5_6_last.odb: $(COLUMN)/5_6_last.inputs
+	$(call openroad,flow/column/last_round.tcl,$(COLUMN)/logs/5_6_extract.log,STEP=extract)
+	$(call openroad,flow/column/last_round.tcl,$(COLUMN)/logs/5_6_last.log,STEP=repair)
 $(COLUMN)/final.odb: $(COLUMN)/final.inputs
-	$(call openroad,flow/final.tcl,$(COLUMN)/logs/6_final.log,LEVEL=column SOURCE=5_6_clock)
+	$(call openroad,flow/final.tcl,$(COLUMN)/logs/6_final.log,LEVEL=column SOURCE=5_6_last)
 $(COLUMN)/final.gds: $(COLUMN)/final.odb
 	$(call stream,$(COLUMN),cgra_column,$(SRAM_GDS))
 
-route-column: $(COLUMN)/5_6_clock.odb
+route-column: $(COLUMN)/5_6_last.odb
 final-column: $(COLUMN)/final.gds
 
 # column views from the routed column, each timing view in a session of its own
@@ -342,7 +344,7 @@ signoff:
 	for level in column array; do \
 		[ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "signoff of $$level failed"; status=1; }; \
 	done; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # the test command
@@ -355,7 +357,7 @@ clean:
 OWN ?= $(BUILD)/own
 export OWN_VIEWS := $(OWN)/views
 PYTHON_EXE ?= python3
-level_dbs = $(wildcard $(foreach stage,final 5_6_clock 5_5_eco 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
+level_dbs = $(wildcard $(foreach stage,final 5_6_last 5_5_eco 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
 newest_db = $(if $(call level_dbs,$(1)),$$(ls -t $(call level_dbs,$(1)) | head -1))
 
 .PHONY: own-views own-views-placed flat-timing port-table clock-tree tm2-spacing ir-sum antenna-strict scan-shift reset-x own-checks own-checks-bad \
