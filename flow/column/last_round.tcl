@@ -225,13 +225,13 @@ foreach net [$block getNets] {
     $copy setLocation [expr {($inst_x + $x) / 2}] [expr {($inst_y + $y) / 2}]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    set output [odb::dbNet_create $block [$net getName]_split]
-    $output setSigType CLOCK
-    [$copy findITerm X] connect $output
+    set split_net [odb::dbNet_create $block [$net getName]_split]
+    $split_net setSigType CLOCK
+    [$copy findITerm X] connect $split_net
     foreach load $moved {
         set iterm [lindex $load 2]
         $iterm disconnect
-        $iterm connect $output
+        $iterm connect $split_net
     }
     replace_cell [$inst getName] $smaller
     foreach wire_net [list $net [[$inst findITerm A] getNet]] {
