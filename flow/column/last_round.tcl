@@ -19,9 +19,9 @@ if {$::env(STEP) eq "extract"} {
     exit
 }
 
-# The last round sizes cells only, on the extracted wires of the round before, since a buffer
-# that repair adds gets its wire only when routed, and the second round's repair had left a
-# sg13g2_buf_1 on 213 fF of routed wire (1.05 ns) ahead of a lane output.
+# The last round works on the extracted wires of the round before and sizes cells first, since a
+# buffer that repair adds gets its wire only when routed, and the second round's repair had left
+# a sg13g2_buf_1 on 213 fF of routed wire (1.05 ns) ahead of a lane output.
 set_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -186,6 +186,14 @@ dict for {name inst} $candidates {
     }
 }
 puts [format "last round: %d drive buffers, %d cells resized" $buffered $resized]
+
+# test_mode is held by case analysis in the flow, so repair leaves its net alone, and the
+# second round's tree of it still had 1.4 ns at its far buffers. It is freed here so that
+# repair buffers its long net, and held again for the hold repair that follows.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -hold -hold_margin $post_hold_margin
 
 # The tree builder gave the gated active-context clock a root that drives 16 buffers, over the
 # Liberty fanout limit of 8. Each such clock driver is split in place: it and a copy of it, both
