@@ -8,7 +8,7 @@ if {$level eq "column"} {
 # kind, step, level, stages that run the step, instance name, master
 # A cell that appears in a stage whose scripts do not run the step that names it
 # matches no rule, so a stale or misplaced database stops the report.
-set repair_stages {5_1_grt 5_3_post 5_4_eco 5_5_eco}
+set repair_stages {5_1_grt 5_3_post 5_4_eco 5_5_eco 5_6_last}
 set rules [list \
     [list "port buffers" "buffer_ports" * {3_1_global} {^(input|output)\d+$} {^sg13g2_buf_}] \
     [list "port buffers" "boundary buffers at the column pins, boundary.tcl" array {3_1_global} {^boundary_(in|out)_\d+$} {^sg13g2_buf_}] \

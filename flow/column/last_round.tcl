@@ -193,6 +193,26 @@ puts [format "last round: %d drive buffers, %d cells resized" $buffered $resized
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+
+# Repair sizes its buffers for wires that it only estimates, and left sg13g2_buf_1 cells in the
+# tree that routing then made slow (3.07 ns), so every buffer of the tree is made a sg13g2_buf_8.
+set tree [list [[$block findBTerm test_mode] getNet]]
+set sized 0
+while {[llength $tree]} {
+    set net [lindex $tree 0]
+    set tree [lrange $tree 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+            replace_cell [$inst getName] sg13g2_buf_8
+            incr sized
+        }
+        lappend tree [[$inst findITerm X] getNet]
+    }
+}
+puts "last round: $sized buffers of the test_mode tree made sg13g2_buf_8"
 repair_timing -hold -hold_margin $post_hold_margin
 
 # The tree builder gave the gated active-context clock a root that drives 16 buffers, over the
