@@ -223,7 +223,9 @@ $(ARRAY)/5_4_eco.inputs: $(ARRAY)/5_3_post.odb flow/array/eco.tcl $(ARRAY_SETUP)
 	$(stamp)
 $(ARRAY)/5_5_eco.inputs: $(ARRAY)/5_4_eco.odb flow/array/eco.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)
-$(ARRAY)/final.inputs: $(ARRAY)/5_5_eco.odb flow/final.tcl $(ARRAY_SETUP) FORCE
+$(ARRAY)/5_6_last.inputs: $(ARRAY)/5_5_eco.odb flow/array/last_round.tcl $(ARRAY_SETUP) FORCE
+	$(stamp)
+$(ARRAY)/final.inputs: $(ARRAY)/5_6_last.odb flow/final.tcl $(ARRAY_SETUP) FORCE
 	$(stamp)
 
 $(ARRAY)/4_cts.odb: $(ARRAY)/4_cts.inputs
@@ -243,13 +245,17 @@ $(ARRAY)/5_4_eco.odb: $(ARRAY)/5_4_eco.inputs
 $(ARRAY)/5_5_eco.odb: $(ARRAY)/5_5_eco.inputs
 	$(call openroad,flow/array/eco.tcl,$(ARRAY)/logs/5_5_extract.log,STEP=extract INPUT=5_4_eco OUTPUT=5_5_eco)
 	$(call openroad,flow/array/eco.tcl,$(ARRAY)/logs/5_5_eco.log,STEP=repair INPUT=5_4_eco OUTPUT=5_5_eco)
+# a last round that names the boundary stubs apart from their buffers and splits a clock driver
+# that the tree builder left over the fanout limit
+$(ARRAY)/5_6_last.odb: $(ARRAY)/5_6_last.inputs
+	$(call openroad,flow/array/last_round.tcl,$(ARRAY)/logs/5_6_last.log)
 $(ARRAY)/final.odb: $(ARRAY)/final.inputs
-	$(call openroad,flow/final.tcl,$(ARRAY)/logs/6_final.log,LEVEL=array SOURCE=5_5_eco)
+	$(call openroad,flow/final.tcl,$(ARRAY)/logs/6_final.log,LEVEL=array SOURCE=5_6_last)
 $(ARRAY)/final.gds: $(ARRAY)/final.odb $(COLUMN)/final.gds
 	$(call stream,$(ARRAY),cgra_array,$(SRAM_GDS) $(COLUMN)/final.gds,$(COLUMN)/cgra_column.lef)
 
 cts-array: $(ARRAY)/4_cts.odb
-route-array: $(ARRAY)/5_5_eco.odb
+route-array: $(ARRAY)/5_6_last.odb
 final-array: $(ARRAY)/final.gds
 
 # both levels to GDS

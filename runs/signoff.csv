@@ -23,16 +23,16 @@ column,bench_dpu_count,4
 column,bench_macs_per_cycle,16
 column,bench_samples_in_per_cycle,1
 column,bench_samples_out_per_cycle,1
-column,cell_area_um2,383248
-column,core_area_um2,1.1144e+06
-column,die_area_um2,1.1376e+06
+column,cell_area_um2,395336
+column,core_area_um2,1.11714e+06
+column,die_area_um2,1.13944e+06
 column,excepted_endpoints,128
 column,exceptions,6
-column,hold_slack_ns,0.073185
-column,max_delays_ns,15.8243
+column,hold_slack_ns,0.053541
+column,max_delays_ns,15.8521
 column,period_ns,8.7
-column,power_mw,25.0242
-column,setup_slack_ns,0.015365
+column,power_mw,24.9812
+column,setup_slack_ns,0.018987
 column,synth_cells,20754
 column,timed_endpoints,11470
-column,wire_length_um,1.71976e+06
+column,wire_length_um,1.76032e+06

@@ -1,9 +1,7 @@
 set level $::env(LEVEL)
 set directory [expr {[info exists ::env(DIRECTORY)] ? $::env(DIRECTORY) : "$::env(BUILD_ROOT)/$level"}]
 set stages {2_floorplan 3_1_global 3_2_resize 3_3_timing 3_place 4_cts 5_1_grt 5_2_route 5_3_post 5_4_eco 5_5_eco final}
-if {$level eq "column"} {
-    set stages [linsert $stages end-1 5_6_last]
-}
+set stages [linsert $stages end-1 5_6_last]
 
 # kind, step, level, stages that run the step, instance name, master
 # A cell that appears in a stage whose scripts do not run the step that names it
@@ -24,7 +22,7 @@ set rules [list \
     [list "design repair" "repair_design" * [concat 3_2_resize $repair_stages] {^(fanout|wire|max_cap|load_slew|max_length)\d+$} {^sg13g2_buf_}] \
     [list "design repair" "slew buffers, column eco.tcl" column {5_4_eco 5_5_eco} {^eco_slew_\d+$} {^sg13g2_buf_}] \
     [list "design repair" "drive buffers, eco.tcl" * {5_4_eco 5_5_eco 5_6_last} {^eco_drive_\d+$} {^sg13g2_buf_}] \
-    [list "clock tree" "split clock driver, column last_round.tcl" column {5_6_last} {_split$} {^sg13g2_buf_}] \
+    [list "clock tree" "split clock driver, last_round.tcl" * {5_6_last} {_split$} {^sg13g2_buf_}] \
     [list "design repair" "reset H, array clock.tcl" array {4_cts} {^reset_trunk_\d+$} {^sg13g2_buf_}] \
     [list "timing repair" "repair_timing -setup" * [concat 3_3_timing 4_cts $repair_stages] {^(rebuffer|split|clone)\d+$} {^sg13g2_}] \
     [list "tie cells" "repair_tie_fanout" * {3_2_resize} {.} {^sg13g2_tie(hi|lo)$}] \
