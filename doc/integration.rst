@@ -15,7 +15,7 @@ a layout names the run that gave it. The third pass was the last layout taken
 through sign-off, with the column at 720 x 1,580 um and the die at
 2,980 x 1,998 um. The present design turns the column's context memory (R90),
 which gives a 678.24 x 1,680 um column and a 2,812.96 x 2,124 um die. A
-figure of the present layout that only its release run can give is written as
+figure of the present layout that only its fourth pass can give is written as
 TBD, with the report that it is read from.
 
 Outline
@@ -50,9 +50,8 @@ The die, the column positions, the band and the keep-out are those of the
 array floorplan in the run record
 Floorplan at the planned aspect (``floorplan: own area 522874 um2, band 417.7
 um at 50%, die 2813 x 2124 um, keep-out 354.0 um``), which was made from the
-synthesized netlist that the release run also builds from. The outline of the
-release layout is TBD(array die outline; floorplan line of 2_floorplan.log of
-the release run's array).
+synthesized netlist that the fourth pass also builds from. The fourth pass was built on
+this outline (the same line in its floorplan log).
 
 Pins
 ----
@@ -122,9 +121,9 @@ its middle.
 
 These positions follow from the floorplan settings and the macro positions,
 which lie on the same grid as in the third pass, where the same computation
-gives the pins of that die to the track. The positions of the release layout
-are TBD(array pin positions; PINS section of final.def of the release run's
-array).
+gives the pins of that die to the track. The fourth pass's floorplan check finds every
+pin on its edge and the ``so_`` pins above the keep-out. Its positions were
+not compared pin by pin with the final DEF.
 
 Keep-out
 --------
@@ -196,21 +195,20 @@ budget on top of the 3%.
    * - Static IR drop
      - Limit
      - Third pass
-     - Release layout
+     - Fourth pass
    * - Column, worst rail
      - 1.5%
      - 0.062% (column signoff run)
-     - TBD(column IR drop; ir_drop_pct in report.json of the release run's
-       column sign-off)
+     - 0.107% (column signoff run, fourth pass)
    * - Array, worst rail
      - 1.5%
      - 0.063% (array signoff run)
-     - TBD(array IR drop; ir_drop_pct in report.json of the release run's
+     - TBD(array IR drop; ir_drop_pct in report.json of the fourth pass's
        array sign-off)
    * - Summed at the column pins
      - 3%
      - 0.08%, 0.92 mV on ``VDD`` and 0.78 mV on ``VSS`` (own checks)
-     - TBD(summed IR drop; own IR-sum check of the release run)
+     - TBD(summed IR drop; own IR-sum check of the fourth pass)
 
 Clocks
 ------
@@ -268,15 +266,15 @@ with SRAM clock pins counted for insertion and not for skew.
      - 0.6 ns
      - 0.260 ns
      - 0.128 ns
-     - TBD(core_clk skew at slow; own clock-tree check of the release run)
-     - TBD(core_clk skew at fast; own clock-tree check of the release run)
+     - TBD(core_clk skew at slow; own clock-tree check of the fourth pass)
+     - TBD(core_clk skew at fast; own clock-tree check of the fourth pass)
 
 The third-pass figures are from the run record Own checks on the final
 layout, third pass. Sign-off's clock check of the array signoff run, third
 pass, gives the mean arrival at the port registers as 3.714 ns for
-``core_clk`` and 0.456 ns for ``reg_clk`` at slow. For the release layout
+``core_clk`` and 0.456 ns for ``reg_clk`` at slow. For the fourth pass
 these are TBD(mean core_clk and reg_clk arrival at the port registers at slow;
-clocks port_skew items in report.json of the release run's array sign-off).
+clocks port_skew items in report.json of the fourth pass's array sign-off).
 
 Resets
 ------
@@ -403,17 +401,15 @@ chain runs through the top's own flip-flops, then from ``scan_in[i]`` of
      - ``core_clk``
      - ``scan_in[i]``, top, ``u_column_0`` to ``u_column_3``,
        ``scan_out[i]``
-     - 1,281 to 1,286 on the third pass (225 or 226 in the top, 264 or 265
-       in each column). Release layout TBD(core chain lengths; own scan-shift
-       check of the release run)
+     - 1,281 to 1,286 (225 or 226 in the top, 264 or 265 in each column),
+       the same on the third and fourth passes (stitching reports)
    * - 8
      - ``reg_clk``
      - ``scan_in[8]``, register port front end, ``scan_out[8]``
-     - 93 on the third pass. Release layout TBD(reg_clk chain length;
-       own scan-shift check of the release run)
+     - 93 on the third and fourth passes (stitching report)
 
-The column's chains of the release run are 264 or 265 flip-flops long, as on
-the third pass (scan_chains.rpt of the release run's column). ``scan_en`` and
+The column's chains of the fourth pass are 264 or 265 flip-flops long, as on
+the third pass (scan_chains.rpt of the fourth pass's column). ``scan_en`` and
 ``test_mode`` are held at 1 during shift and at 0 in functional mode. In
 ``test_mode`` every clock gate is enabled and every reset synchronizer is
 bypassed. Outside ``test_mode`` the ``scan_out`` pins are driven low. The
@@ -449,14 +445,13 @@ the top's netlist (40,725 pins).
    * - The top's own standard cells
      - 23.04 mW
      - array signoff run, third pass, per-instance table
-   * - Array on the workload, release layout
+   * - Array on the workload, fourth pass
      - TBD(power on the workload; power_mw in report.json of the release
        run's array sign-off)
-     - release run
-   * - One column, release layout
-     - TBD(column power on the workload; power_mw in report.json of the
-       release run's column sign-off)
-     - release run
+     - fourth pass
+   * - One column, fourth pass
+     - 24.98 mW at typical (column signoff run, fourth pass)
+     - fourth pass
 
 Hand-off views
 --------------
@@ -521,9 +516,9 @@ outside the repository. The hand-off constraints are written out by OpenSTA
 with that arrival added to every input delay and taken off every output
 delay, late for ``-max`` and early for ``-min``, so a file holds the
 arrivals of one corner, and its header lists them. The reference arrival of
-the release layout at slow is TBD(mean core_clk arrival at the array's
+the fourth pass at slow is TBD(mean core_clk arrival at the array's
 registers at slow; header of cgra_array_func_slow.sdc from make handoff on the
-release layout). A path-delay bound between lane ports does not add the
+fourth pass). A path-delay bound between lane ports does not add the
 output side's arrival, so the column's feedthrough bound comes out as the
 plain sum of 13.66 ns. The per-port table and flat timing are added whether
 they meet their limits or not, and their misses are those listed in

@@ -952,15 +952,13 @@ A count is of placed standard cells without fill, antenna diodes included.
      - 20,754
      - 7,224
      - 27,978
-     - TBD(column cells placed; logic total of make cell-kinds on the
-       release run)
+     - 28,647 (fourth pass)
    * - Array top's own cells
      - 14,000
      - 7,426
      - 5,186
      - 12,612
-     - TBD(array top cells placed; logic total of make cell-kinds on the
-       release run)
+     - 13,575 (fourth pass)
 
 ``DPU_COUNT`` stays at 4. The throughput of 16 multiply-accumulates and one
 sample in and out per cycle needs four DPUs in each of the four columns, and 3

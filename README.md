@@ -11,20 +11,34 @@ port), with 15 SRAM macros in all.
 
 ![Array layout](doc/array_layout.png)
 
-The picture shows the routed array (made by `scripts/layout_picture.py` from
-`build/array/final.gds`): the four columns at the north, each with its context
-memory at the top and its operand bank pair at the southeast, the sample
-buffers and the program memory along the south edge, and the keep-out at the
-southeast corner.
+The picture shows the routed array of the fourth pass (made by
+`scripts/layout_picture.py` from `build/array/final.gds`): the four columns at
+the north, each with its turned context memory along its west edge at the top
+and its operand bank pair at the southeast, the sample buffers and the program
+memory along the south edge, and the keep-out at the southeast corner. The
+column alone is in `doc/column_layout.png`.
 
-**Status: both levels pass `signoff`.** Both levels are synthesized, placed,
-given scan chains and clock trees, routed and taken to GDS at full size. The
-full `signoff` runs of the third pass end in `SIGNOFF PASS` for the column
-(28 checks) and for the array (30 checks, `levels` among them), with DRC, LVS,
-equivalence and the gate-level runs from random starts. Two items of the
-project's own checks stay open in `signoff/pending` with their figures: six
-rows of the per-port table in func (five lane feedthroughs in context and one
-south-edge input, while flat timing meets them) and the die aspect.
+**Status: {STATUS}**
+
+The fourth pass turns the column's context memory by 90 degrees, which gives
+the planned outlines (column 678.24 x 1,680 um, 1:2.48; die 2,812.96 x
+2,124 um, 1.32:1). It gives every column pin its in-context boundary (a
+`sg13g2_buf_4` on both sides, 15 fF loads, 1.0 ns data and 0.3 ns clock
+transition limits at both levels), places each lane's hop beside its output
+buffer, and holds the array's side of each column pin to its budget while the
+array is built.
+
+A clean run of `make signoff` from commit `b4bf07d` with an empty build
+folder (runs/clean_run_1.rst) built the column to GDS, where its sign-off run
+failed slack (-0.576 ns on one lane output) and electrical (the `test_mode`
+net over the new slew limit and a clock root over the fanout limit), and
+`make signoff` then cut off the array's flow by a fault of its own recipe. The
+fixes are ECO rounds on the routed column (a slew pass that strengthens
+drivers, and a last round that only sizes cells and splits the clock root), a
+last round on the array, and the recipe. The fourth pass (runs/fourth_pass.rst)
+rebuilt the column from that run's repaired database and the array from
+synthesis with them, in the main build folder, stage by stage, not by one
+clean `make signoff`. No clean end-to-end run of the final commit was made.
 
 **RTL freeze** is declared at commit `cb3720f` (the column and array RTL at
 full size). From freeze on, coverage runs in CI, and an RTL change needs a
@@ -40,27 +54,25 @@ freeze, each for a failing check of the second pass:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run) |
+| Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run, fourth pass) |
 | DPU cells per column | 4 (3 to 5 accepted) | 4 | first synthesis |
-| Column cells | about 16,500 | 20,754 at synthesis, 27,978 placed | column signoff run, third pass |
-| Array top cells (own) | about 14,000 | 7,426 at synthesis, 12,612 placed; 90,432 over both levels | array signoff run, third pass |
-| Column utilization | 52% | 52.2% of the core at the floorplan (720 x 1,580 um), 62.2% after the tree and repair | floorplan check, column signoff run |
-| Array top utilization | 50% | 49.6% (die 2,980 x 1,998 um) | floorplan check |
-| Die aspect | about 1.3:1 | 1.49:1 (open) | floorplan check |
-| Channels between columns | at most 20 um | 20 um | floorplan check |
-| Column setup, slow, extracted | met | +0.015 ns | column signoff run, third pass |
-| Column hold, fast, extracted | met | +0.073 ns | column signoff run, third pass |
-| Array setup and hold, extracted (columns by their views) | met | setup +0.361 ns at slow, hold +0.109 ns at fast | array signoff run, third pass |
-| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 1.957 ns and 0.210 ns at slow | own checks, third pass |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 4.036 ns and 0.260 ns at slow | own checks, third pass |
-| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.096 ns at slow, hold +0.045 ns at fast; shift met | own checks, third pass |
-| Column port budgets in context | every port within its budget | func 35 of 41 rows (open), shift 33 of 33 | own checks, third pass |
-| Column clock pin spread | at most 0.1 ns | 0.050 ns | own checks, third pass |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | own checks, third pass |
-| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.062%, array 0.063%, summed 0.08% | signoff runs and own checks, third pass |
-| Coverage | 90% of lines and branches | column 100% and 99.0%, array 97.9% and 96.1% | bench, coverage and mutants runs after the column-port test |
-| Mutants | 26 of 30, 14 of 20 in control | array 29 and 18, column 30 and 19 | bench, coverage and mutants runs after the column-port test |
-| DRC and LVS | clean | column clean, array clean | signoff runs, third pass |
+| Column cells | about 16,500 (corrected plan in the specification) | 20,754 at synthesis, 28,647 placed | column signoff run and `make cell-kinds`, fourth pass |
+| Array top cells (own) | about 14,000 (corrected plan in the specification) | 7,426 at synthesis, 13,575 placed | `make cell-kinds`, fourth pass |
+| Column outline | about 1:2.5 at 52%, die at most 1,150,000 um2 | 678.24 x 1,680 um (1:2.48), 1,139,443 um2 | column signoff run, fourth pass |
+| Die outline | about 1.3:1 at 50%, at most 6,020,000 um2 | {A_DIE} | array signoff run, fourth pass |
+| Channels between columns | at most 20 um | 19.7 um | array floorplan check |
+| Column setup, slow, extracted | met | +0.019 ns | column signoff run, fourth pass |
+| Column hold, fast, extracted | met | +0.054 ns | column signoff run, fourth pass |
+| Array setup and hold, extracted (columns by their views) | met | {A_SLACK} | array signoff run, fourth pass |
+| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 2.088 ns mean and 0.237 ns at slow | column signoff run, fourth pass |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | {O_CLOCK} | own checks, fourth pass |
+| Flat timing across both levels, extracted | setup and hold met in both modes | {O_FLAT} | own checks, fourth pass |
+| Column port budgets in context | every port within its budget | {O_PORT} | own checks, fourth pass |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | {O_TM2} | own checks, fourth pass |
+| Static IR drop | 1.5% in the column, 1.5% in the array | {IR} | signoff runs and own checks, fourth pass |
+| Coverage | 90% of lines and branches | column 100% and 99.0%, array {A_COV} | signoff runs, fourth pass |
+| Mutants | 26 of 30, 14 of 20 in control | column 30 and 19, array {A_MUT} | signoff runs, fourth pass |
+| DRC and LVS | clean | column clean, array {A_DRC} | signoff runs, fourth pass |
 
 The run records are in `runs/`, each with the commit that adds it.
 `runs/signoff.csv` holds the figures of the last recorded full run of each
