@@ -11,12 +11,12 @@ floorplan, budgets and clocking in the Villarrica-CGRA specification.
 
 The constraints, the locked limits and the floorplan settings fix the
 budgets, pitches, layers and chain counts given here. Every figure measured on
-a layout names the run that gave it. The third pass was the last layout taken
-through sign-off, with the column at 720 x 1,580 um and the die at
-2,980 x 1,998 um. The present design turns the column's context memory (R90),
-which gives a 678.24 x 1,680 um column and a 2,812.96 x 2,124 um die. A
-figure of the present layout that only its fourth pass can give is written as
-TBD, with the report that it is read from.
+a layout names the run that gave it. The third pass had the column at
+720 x 1,580 um and the die at 2,980 x 1,998 um. The present design, built in
+the fourth pass, turns the column's context memory (R90), which gives a
+678.24 x 1,680 um column and a 2,812.96 x 2,124 um die. The column of the
+fourth pass passes sign-off, and the array's run fails its two equivalence
+checks on 24 gated chain links between the columns (signoff/pending).
 
 Outline
 -------
@@ -203,12 +203,11 @@ budget on top of the 3%.
    * - Array, worst rail
      - 1.5%
      - 0.063% (array signoff run)
-     - TBD(array IR drop; ir_drop_pct in report.json of the fourth pass's
-       array sign-off)
+     - 0.128% (array signoff run, fourth pass)
    * - Summed at the column pins
      - 3%
      - 0.08%, 0.92 mV on ``VDD`` and 0.78 mV on ``VSS`` (own checks)
-     - TBD(summed IR drop; own IR-sum check of the fourth pass)
+     - 0.12%, 1.02 mV on ``VDD`` and 1.48 mV on ``VSS`` (own checks, fourth pass)
 
 Clocks
 ------
@@ -252,29 +251,26 @@ with SRAM clock pins counted for insertion and not for skew.
      - Limit
      - Third pass, slow
      - Third pass, fast
-     - Release, slow
-     - Release, fast
+     - Fourth pass, slow
+     - Fourth pass, fast
    * - Insertion delay to the latest register
      - 5.1 ns
      - 4.036 ns
      - 1.763 ns
-     - TBD(core_clk insertion at slow; own clock-tree check of the release
-       run)
-     - TBD(core_clk insertion at fast; own clock-tree check of the release
-       run)
+     - 3.964 ns
+     - 1.756 ns
    * - Skew over both levels
      - 0.6 ns
      - 0.260 ns
      - 0.128 ns
-     - TBD(core_clk skew at slow; own clock-tree check of the fourth pass)
-     - TBD(core_clk skew at fast; own clock-tree check of the fourth pass)
+     - 0.303 ns
+     - 0.159 ns
 
-The third-pass figures are from the run record Own checks on the final
-layout, third pass. Sign-off's clock check of the array signoff run, third
+The figures are from the own clock-tree check of each pass (run records Own
+checks on the final layout, third pass, and Own checks, fourth pass). Sign-off's clock check of the array signoff run, third
 pass, gives the mean arrival at the port registers as 3.714 ns for
 ``core_clk`` and 0.456 ns for ``reg_clk`` at slow. For the fourth pass
-these are TBD(mean core_clk and reg_clk arrival at the port registers at slow;
-clocks port_skew items in report.json of the fourth pass's array sign-off).
+they are 3.596 ns and 0.413 ns (array signoff run, fourth pass).
 
 Resets
 ------
@@ -446,8 +442,7 @@ the top's netlist (40,725 pins).
      - 23.04 mW
      - array signoff run, third pass, per-instance table
    * - Array on the workload, fourth pass
-     - TBD(power on the workload; power_mw in report.json of the release
-       run's array sign-off)
+     - 129.1 mW at typical (array signoff run, fourth pass)
      - fourth pass
    * - One column, fourth pass
      - 24.98 mW at typical (column signoff run, fourth pass)
@@ -516,9 +511,7 @@ outside the repository. The hand-off constraints are written out by OpenSTA
 with that arrival added to every input delay and taken off every output
 delay, late for ``-max`` and early for ``-min``, so a file holds the
 arrivals of one corner, and its header lists them. The reference arrival of
-the fourth pass at slow is TBD(mean core_clk arrival at the array's
-registers at slow; header of cgra_array_func_slow.sdc from make handoff on the
-fourth pass). A path-delay bound between lane ports does not add the
+the fourth pass at slow is written in the header of ``cgra_array_func_slow.sdc`` that ``make handoff`` writes. A path-delay bound between lane ports does not add the
 output side's arrival, so the column's feedthrough bound comes out as the
 plain sum of 13.66 ns. The per-port table and flat timing are added whether
 they meet their limits or not, and their misses are those listed in

@@ -200,3 +200,52 @@ a column whose ``4_cts.odb`` is the placement's. It refused both::
 
     cell-kinds-missing refused its bad input: [ERROR FLW-0064] no database build/own/bad/cells_missing/4_cts.odb
     cell-kinds-stale refused its bad input: [ERROR FLW-0066] 541 cells of column match no rule
+
+Fourth pass
+-----------
+
+``make cell-kinds`` on the fourth pass's databases (the column's last round
+included, the array's up to its second ECO round, before its last round)
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Column
+     - Array top
+   * - Synthesis
+     - 20,752
+     - 7,424
+   * - Port buffers (the array's boundary buffers among them)
+     - 433
+     - 697
+   * - Scan
+     - 17
+     - 43
+   * - Clock tree
+     - 984
+     - 464
+   * - Hold buffers
+     - 370
+     - 40
+   * - Design repair
+     - 4,121
+     - 2,200
+   * - Timing repair
+     - 125
+     - 74
+   * - Tie cells
+     - 1,476
+     - 1,786
+   * - Antenna diodes
+     - 369
+     - 847
+   * - Logic total
+     - 28,647
+     - 13,575
+
+The column gained 669 cells over the third pass, most of them in design
+repair (4,121 against 3,638), which the new 1.0 ns transition limit drives.
+The array's hold buffers fell from 251 to 40, because its boundary buffers
+now stand between the columns' outputs and its registers.

@@ -52,3 +52,58 @@ no violation. The flow's own extraction at the final database gives::
 
 One pin stays at its limit in the flow's report, bank 1's ``A_DIN[13]`` at
 0.60 ns against the SRAM's 0.60 ns.
+
+Array
+-----
+
+The array was taken from synthesis to its second ECO round in a build folder
+of its own, stage by stage with the flow's scripts, on the column's views of
+00:59 UTC, which were written before the last round's ``test_mode`` tree was
+fixed. That change lies inside the column and moves none of its port arcs
+that the array times, and the array's sign-off run read the final views. Its
+last round was then run and its final database, netlist and GDS were made by
+make, with the final column merged in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slow WNS / TNS (ns)
+     - Fast hold (ns)
+   * - Placed
+     - +0.176 / 0
+     - -0.447
+   * - Clock tree and repair
+     - -0.333 / -3.02
+     - +0.030
+   * - Global route, repaired
+     - +0.548 / 0
+     - +0.063
+   * - Detailed route, extracted
+     - +0.396 / 0
+     - +0.077
+   * - Repair after extraction, extracted
+     - -1.749 / -3.50
+     - +0.080
+   * - First ECO round, extracted
+     - +0.194 / 0
+     - +0.052
+   * - Last round, final (flow's extraction)
+     - +0.194 / 0
+     - +0.054
+
+Placement put 792 boundary buffers at the column pins (492 driving a column
+input, 300 loading a column output) and kept the 384 lane nets between the
+columns from repair. The array's first sign-off run on this layout failed
+its parasitics check on 525 nets and its fanout check on ``reg_clk``::
+
+   fail slow_1p08V_125C: 525 of 13636 loaded nets have no or partial parasitics
+   (unrouted or open?): boundary_in_1185650, boundary_in_1195651, ...
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_reg_clk/X 16 (at most 8)
+
+``insert_buffer`` appends the same number to a buffer's name and to its net's,
+so each stub net was named as its buffer, and the extraction's name map then
+read their parasitics for no pin. The array's last round renames the 544 nets
+that carry an instance's name and splits the ``reg_clk`` root as the column's
+last round does. That run was stopped, and the sign-off run recorded in
+``array_signoff_4`` was made on the final database.

@@ -248,3 +248,73 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - 198,312
      - floorplan_aspect
+   * - Boundary trial 3, hop and its gates beside the output buffer
+     - column
+     - global route, after repair
+     - +0.031
+     - 0
+     - +0.050
+     - 0
+     - -
+     - -
+     - boundary_conditions
+   * - Clean run of make signoff at b4bf07d
+     - column
+     - signoff (FAIL: slack, electrical)
+     - -0.576
+     - -
+     - +0.054
+     - 0
+     - 0
+     - -
+     - clean_run_1
+   * - Fourth pass to GDS
+     - column
+     - final, after the last ECO round
+     - +0.002
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 395,336
+     - fourth_pass
+   * - Fourth full signoff
+     - column
+     - signoff (PASS)
+     - +0.019
+     - -
+     - +0.054
+     - 0
+     - 0
+     - 395,336
+     - column_signoff_4
+   * - Fourth pass to GDS
+     - array
+     - final, after the last round
+     - +0.194
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 242,466
+     - fourth_pass
+   * - Fourth full signoff
+     - array
+     - signoff (FAIL: equiv, rtl)
+     - +0.317
+     - -
+     - +0.067
+     - 0
+     - 0
+     - 242,466
+     - array_signoff_4
+   * - Own checks, fourth pass
+     - both
+     - final
+     - +0.185
+     - 0
+     - +0.030
+     - 0
+     - -
+     - -
+     - own_checks_fourth

@@ -18,7 +18,7 @@ and its operand bank pair at the southeast, the sample buffers and the program
 memory along the south edge, and the keep-out at the southeast corner. The
 column alone is in `doc/column_layout.png`.
 
-**Status: {STATUS}**
+**Status: the column passes `signoff`, the array does not.** The fourth pass's column ends in `SIGNOFF PASS` (29 checks). The array's run passes 28 checks, DRC, LVS, slack, electrical, IR and `levels` among them, and fails `equiv` and `rtl`: the array's clock step put a `scan_en` gate on each of the 24 chain links between two columns, because the boundary buffers now hide the column that drives them, so those column inputs differ from the netlist with `scan_en` = 0 (signoff/pending, with the fix). Every own check passes, the per-port table included (41 of 41 rows in func, 33 of 33 in shift). The design is not signed off, and release 1.0 is not made.**
 
 The fourth pass turns the column's context memory by 90 degrees, which gives
 the planned outlines (column 678.24 x 1,680 um, 1:2.48; die 2,812.96 x
@@ -59,20 +59,20 @@ freeze, each for a failing check of the second pass:
 | Column cells | about 16,500 (corrected plan in the specification) | 20,754 at synthesis, 28,647 placed | column signoff run and `make cell-kinds`, fourth pass |
 | Array top cells (own) | about 14,000 (corrected plan in the specification) | 7,426 at synthesis, 13,575 placed | `make cell-kinds`, fourth pass |
 | Column outline | about 1:2.5 at 52%, die at most 1,150,000 um2 | 678.24 x 1,680 um (1:2.48), 1,139,443 um2 | column signoff run, fourth pass |
-| Die outline | about 1.3:1 at 50%, at most 6,020,000 um2 | {A_DIE} | array signoff run, fourth pass |
+| Die outline | about 1.3:1 at 50%, at most 6,020,000 um2 | 2,812.96 x 2,124 um (1.32:1), 5,974,727 um2 | array signoff run, fourth pass |
 | Channels between columns | at most 20 um | 19.7 um | array floorplan check |
 | Column setup, slow, extracted | met | +0.019 ns | column signoff run, fourth pass |
 | Column hold, fast, extracted | met | +0.054 ns | column signoff run, fourth pass |
-| Array setup and hold, extracted (columns by their views) | met | {A_SLACK} | array signoff run, fourth pass |
+| Array setup and hold, extracted (columns by their views) | met | setup +0.317 ns at slow, hold +0.067 ns at fast | array signoff run, fourth pass |
 | Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 2.088 ns mean and 0.237 ns at slow | column signoff run, fourth pass |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | {O_CLOCK} | own checks, fourth pass |
-| Flat timing across both levels, extracted | setup and hold met in both modes | {O_FLAT} | own checks, fourth pass |
-| Column port budgets in context | every port within its budget | {O_PORT} | own checks, fourth pass |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | {O_TM2} | own checks, fourth pass |
-| Static IR drop | 1.5% in the column, 1.5% in the array | {IR} | signoff runs and own checks, fourth pass |
-| Coverage | 90% of lines and branches | column 100% and 99.0%, array {A_COV} | signoff runs, fourth pass |
-| Mutants | 26 of 30, 14 of 20 in control | column 30 and 19, array {A_MUT} | signoff runs, fourth pass |
-| DRC and LVS | clean | column clean, array {A_DRC} | signoff runs, fourth pass |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 3.964 ns and 0.303 ns at slow | own checks, fourth pass |
+| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.185 ns at slow, hold +0.030 ns at fast; shift setup +7.005 ns, hold +0.030 ns | own checks, fourth pass |
+| Column port budgets in context | every port within its budget | func 41 of 41 rows, shift 33 of 33 (doc/port_table.rst) | own checks, fourth pass |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | own checks, fourth pass |
+| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.107%, array 0.128%, summed 0.12% (VSS) | signoff runs and own checks, fourth pass |
+| Coverage | 90% of lines and branches | column 100% and 99.0%, array 97.9% and 96.1% | signoff runs, fourth pass |
+| Mutants | 26 of 30, 14 of 20 in control | column 30 and 19, array 29 and 18 | signoff runs, fourth pass |
+| DRC and LVS | clean | column clean, array clean | signoff runs, fourth pass |
 
 The run records are in `runs/`, each with the commit that adds it.
 `runs/signoff.csv` holds the figures of the last recorded full run of each
