@@ -220,3 +220,18 @@ so detailed routing of the turned memory's off-grid pins, DRC, LVS, extracted
 timing, IR drop and ``signoff`` were not run. The array's clock trunk, which
 is drawn from the column pin positions, and the array's port budgets against
 a new column Liberty were not exercised.
+
+Adoption
+--------
+
+The turned floorplan was judged again with the boundary conditions of the
+column's pins (``boundary_conditions``), each from the third pass's netlist to
+global routing. On the old floorplan the column reached +0.031 ns after
+repair. On the turned one it first reached -0.497 ns, all of it on one path
+where repair had strung 30 ``rebuffer`` cells, and -0.054 ns on two lane-input
+paths once such chains were cut out. After the fixes of the floorplan review
+(a VDD strap offset onto the memory's short ``VDD!`` shapes, the ``so_`` pins
+below the columns' halo), the clean run at ``b4bf07d`` reached +0.048 ns at
+global routing with no overflow, so the turned floorplan replaced the old one.
+Its column then routed with no violation and passed DRC and LVS
+(``column_signoff_4``), and the array's floorplan check passes on it.

@@ -117,8 +117,8 @@ added whether they meet their limits or not. Every view is read back: the LEF
 and Liberty by OpenROAD, each SDC by OpenSTA on the netlist and SPEF, where no
 object may be unmatched, `check_setup` must be clean and every port must keep
 the slack that it has on the layout, and the GDS by KLayout. `make
-handoff-bad` shows each read-back failing on a bad input. On the third-pass
-layout, `make -j4 handoff` took 4 minutes. `make own-checks`
+handoff-bad` shows each read-back failing on a bad input. On the fourth-pass
+layout, `make -j4 handoff` took 255 seconds, and every read-back passed. `make own-checks`
 runs the project's own checks (flat timing, the per-port table in both modes, the clock tree
 over both levels, TopMetal2 spacing, the summed IR drop, the scan shift and
 the four-state reset simulations), and `make own-checks-bad` shows each of
