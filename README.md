@@ -18,7 +18,7 @@ and its operand bank pair at the southeast, the sample buffers and the program
 memory along the south edge, and the keep-out at the southeast corner. The
 column alone is in `doc/column_layout.png`.
 
-**Status: the column passes `signoff`, the array does not.** The fourth pass's column ends in `SIGNOFF PASS` (29 checks). The array's run passes 28 checks, DRC, LVS, slack, electrical, IR and `levels` among them, and fails `equiv` and `rtl`: the array's clock step put a `scan_en` gate on each of the 24 chain links between two columns, because the boundary buffers now hide the column that drives them, so those column inputs differ from the netlist with `scan_en` = 0 (signoff/pending, with the fix). Every own check passes, the per-port table included (41 of 41 rows in func, 33 of 33 in shift). The design is not signed off, and release 1.0 is not made.**
+**Status: the column passes `signoff`, the array does not.** The fourth pass's column ends in `SIGNOFF PASS` (29 checks). The array's run passes 28 checks, DRC, LVS, slack, electrical, IR and `levels` among them, and fails `equiv` and `rtl`: the array's clock step put a `scan_en` gate on each of the 24 chain links between two columns, because the boundary buffers now hide the column that drives them, so those column inputs differ from the netlist with `scan_en` = 0 (signoff/pending, with the fix). Every own check passes, the per-port table included (41 of 41 rows in func, 33 of 33 in shift). The design is not signed off, and release 1.0 is not made.
 
 The fourth pass turns the column's context memory by 90 degrees, which gives
 the planned outlines (column 678.24 x 1,680 um, 1:2.48; die 2,812.96 x
