@@ -966,7 +966,7 @@ would give 12 MACs per cycle. No function is added to the array top to reach
 its estimate, and none is taken from the column to meet its own. The column
 is over its estimate already at synthesis. The outlines were sized from the
 synthesized area. The third pass was placed and routed at 720 x 1,580 um for
-the column and 2,980 x 1,998 um for the die, and the release layout in the
+the column and 2,980 x 1,998 um for the die, and the fourth pass in the
 recomputed outlines of 678.24 x 1,680 um and 2,812.96 x 2,124 um.
 
 Most of the cells added in layout follow rules that hold in context as well.
