@@ -213,8 +213,9 @@ figures measured on the trial databases or computed from the kit's LEFs.
      - serious
      - None in the floorplan. The router's pin access found an access point
        for every pin, and the full pass routes the column in detail.
-     - detailed routing of the column in the release run, its violation
-       count, and DRC and LVS in the column's signoff run
+     - detailed routing of the column in the clean run at ``b4bf07d`` (no
+       violation), and DRC and LVS in the column's signoff run of the fourth
+       pass (clean)
    * - F2
      - The memory's 32 short ``VDD!`` shapes at its pin edge (177.5 to
        224.6 um) were joined only because a TopMetal1 strap happened to

@@ -946,7 +946,7 @@ A count is of placed standard cells without fill, antenna diodes included.
      - Synthesis
      - Added in layout
      - Placed
-     - Placed, release layout
+     - Placed, fourth pass
    * - Column
      - 16,500
      - 20,754
