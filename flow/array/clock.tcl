@@ -43,11 +43,26 @@ proc column_side {iterm} {
 set gated 0
 foreach column [macros_of $column_master] {
     foreach iterm [$column getITerms] {
-        if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {![string match scan_in* $pin]} continue
         set iterm [column_side $iterm]
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-        if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} continue
+        # a link between two columns' chains is driven by the boundary buffer of the earlier
+        # column's scan_out, which stands for that column here: the RTL joins those pins directly
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match boundary_out_* [$driver getName]]} {
+            set upstream [[$driver findITerm A] getNet]
+            if {$upstream ne "NULL" && [$upstream getFirstOutput] ne "NULL"} {
+                set driver [[$upstream getFirstOutput] getInst]
+            }
+        }
+        if {[[$driver getMaster] isBlock]} continue
+        # only the first column's scan inputs are tied low in the RTL; a gate on any other
+        # column's would make the layout differ from the RTL in functional mode
+        if {[$column getName] ne "u_column_0"} {
+            utl::error FLW 23 "chain end gate on [$column getName]/$pin, whose scan input the RTL joins to a column"
+        }
         set box [$iterm getBBox]
         set name chain_end_gate_$gated
         set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
