@@ -106,12 +106,18 @@ if {$::env(LEVEL) eq "array"} {
                     -location $location -buffer_name $name -net_name $name
                 incr boundary_inputs
             } else {
-                set loads [lmap other $others {
-                    set _ [[$other getInst] getName]/[[$other getMTerm] getName]
-                }]
-                insert_buffer -buffer_cell $boundary_cell -load_pins [get_pins $loads] \
+                insert_buffer -buffer_cell $boundary_cell -load_pins [sta_pins_of $others] \
                     -location $location -buffer_name $name -net_name $name
                 incr boundary_outputs
+            }
+            # the pin's net now joins the pin and the buffer alone (insert_buffer appends a number
+            # to the name that it is given)
+            set others [lmap other [[$iterm getNet] getITerms] {
+                if {$other eq $iterm} continue
+                set _ [[$other getInst] getName]
+            }]
+            if {[llength $others] != 1 || ![string match ${name}* [lindex $others 0]]} {
+                utl::error FLW 43 "[$column getName]/[[$iterm getMTerm] getName] joins [join $others {, }] after $name was inserted"
             }
             # The stub between the buffer and the pin is kept from repair, so the buffer can't be removed
             # or bypassed. The buffer itself stays free, because repair stops (RSZ-3006) on a net whose

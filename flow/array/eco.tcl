@@ -100,17 +100,22 @@ proc strengthen {driver steps} {
         replace_cell [$inst getName] [lindex $sizes [expr {min($index + $steps, [llength $sizes] - 1)}]]
         return 1
     }
+    # a net kept from repair (a boundary buffer's stub) takes no buffer; its miss stays to be seen
+    if {[[$driver getNet] isDoNotTouch]} {
+        puts "eco: [pin_name $driver] drives a net kept from repair, left as it is"
+        return 0
+    }
     set loads {}
     foreach iterm [[$driver getNet] getITerms] {
         if {$iterm ne $driver && [$iterm isInputSignal]} {
-            lappend loads [pin_name $iterm]
+            lappend loads $iterm
         }
     }
     if {![llength $loads]} {
         return 0
     }
     set box [$driver getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pins_of $loads] \
         -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
     incr buffered
     return 0
@@ -125,7 +130,7 @@ proc tree_for_port {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $x $y [pin_name $iterm]]
+            lappend loads [list $x $y $iterm]
         }
     }
     set loads [lsort -integer -index 0 $loads]
@@ -133,18 +138,27 @@ proc tree_for_port {net} {
         set group [lrange $loads $first [expr {$first + 5}]]
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_pins_of [lmap load $group {lindex $load 2}]] \
             -location [list [to_um $x] [to_um $y]] -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
         incr buffered
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [pin_name $iterm]
-    }
     set box [[lindex [$net getBTerms] 0] getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [sta_pins_of [$net getITerms]] \
         -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
     incr buffered
+}
+
+# The report names a flat register's pin without the escapes of its instance name ('\['), under
+# which get_pins finds nothing: such a name is looked up with them.
+proc timing_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        return $pin
+    }
+    set slash [string last / $name]
+    set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set pin [sta::find_pin $inst[string range $name $slash end]]
+    return [expr {$pin eq "NULL" ? "" : $pin}]
 }
 
 utl::teeStringBegin
@@ -155,8 +169,12 @@ set resized 0
 set done {}
 foreach line [split $checks \n] {
     if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name limit actual]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [$pin is_hierarchical] || $limit <= 0} continue
+    set pin [timing_pin $name]
+    if {$pin eq ""} {
+        puts "eco: no timing pin for $name, left as it is"
+        continue
+    }
+    if {[$pin is_hierarchical] || $limit <= 0} continue
     set iterm [sta::sta_to_db_pin $pin]
     set driver [expr {[$iterm isInputSignal] ? [driver_of $iterm] : $iterm}]
     if {$driver eq "NULL"} {

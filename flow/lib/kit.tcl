@@ -169,3 +169,19 @@ proc um {value} {
 proc to_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# Timing pins of odb pins. get_pins takes a Tcl list of names as patterns, where the escaped
+# names of flat registers and bus bits ('\[', '$') match nothing, and drops them with a warning
+# only, so insert_buffer then takes fewer loads than it was given. Each name is looked up exactly.
+proc sta_pins_of {iterms} {
+    set pins {}
+    foreach iterm $iterms {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+            utl::error FLW 42 "no timing pin for $name"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
