@@ -150,12 +150,16 @@ proc tree_for_port {net} {
 
 # The report names a flat register's pin without the escapes of its instance name ('\['), under
 # which get_pins finds nothing: such a name is looked up with them.
+# A top-level port gives no pin: its net is mended from its loads' lines (tree_for_port).
 proc timing_pin {name} {
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
         return $pin
     }
     set slash [string last / $name]
+    if {$slash < 0} {
+        return ""
+    }
     set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
     set pin [sta::find_pin $inst[string range $name $slash end]]
     return [expr {$pin eq "NULL" ? "" : $pin}]
@@ -169,6 +173,7 @@ set resized 0
 set done {}
 foreach line [split $checks \n] {
     if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name limit actual]} continue
+    if {[get_ports -quiet $name] ne ""} continue
     set pin [timing_pin $name]
     if {$pin eq ""} {
         puts "eco: no timing pin for $name, left as it is"
@@ -176,6 +181,10 @@ foreach line [split $checks \n] {
     }
     if {[$pin is_hierarchical] || $limit <= 0} continue
     set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+        puts "eco: no database pin for $name, left as it is"
+        continue
+    }
     set driver [expr {[$iterm isInputSignal] ? [driver_of $iterm] : $iterm}]
     if {$driver eq "NULL"} {
         set net [$iterm getNet]
