@@ -366,7 +366,7 @@ PYTHON_EXE ?= python3
 level_dbs = $(wildcard $(foreach stage,final 5_6_last 5_5_eco 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
 newest_db = $(if $(call level_dbs,$(1)),$$(ls -t $(call level_dbs,$(1)) | head -1))
 
-.PHONY: own-views own-views-placed flat-timing port-table clock-tree tm2-spacing ir-sum antenna-strict scan-shift reset-x own-checks own-checks-bad \
+.PHONY: own-views own-views-placed flat-timing port-table clock-tree clock-slew tm2-spacing ir-sum antenna-strict scan-shift reset-x own-checks own-checks-bad \
 	cell-kinds cell-kinds-bad
 
 # Views are rewritten when the level's newest database is newer. The databases are no
@@ -411,6 +411,16 @@ clock-tree: own-views
 		grep -E "^(note|core_clk|FAIL|PASS|pass)" $$log || tail -5 $$log; \
 	done; exit $$failed
 
+# slew at every pin of the clock network over both levels, against the SDC's clock-path limit,
+# in each mode and corner, each in a session of its own
+clock-slew: own-views
+	@mkdir -p $(OWN)/logs
+	@failed=0; for mode in func shift; do for corner in slow typ fast; do \
+		log=$(OWN)/logs/clock_slew_$${mode}_$$corner.log; \
+		CORNER=$$corner MODE=$$mode sta -no_init -exit scripts/clock_slew.tcl > $$log 2>&1 || failed=1; \
+		grep -E "^(note|clock slew|over|FAIL|PASS)" $$log || tail -5 $$log; \
+	done; done; exit $$failed
+
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(ARRAY)/final.gds
 
@@ -444,7 +454,7 @@ reset-x:
 		echo "note: no synthesized netlists, so the reset ran on the RTL alone"; \
 	fi
 
-own-checks: flat-timing port-table clock-tree tm2-spacing ir-sum scan-shift reset-x
+own-checks: flat-timing port-table clock-tree clock-slew tm2-spacing ir-sum scan-shift reset-x
 
 # cells of each level at synthesis and those added after it, by kind and by the stage that added them
 cell-kinds:
@@ -497,6 +507,7 @@ own-checks-bad: own-views own-views-placed cell-kinds-bad
 	$(call refuse,port-table-shift,rows outside the budget,CORNER=slow MODE=shift COLUMN_SDC=tests/cases/column_shift_tight.sdc \
 		TABLE=$(OWN)/bad/port_table_shift.rst sta -no_init -exit scripts/port_table.tcl)
 	$(call refuse,clock-tree,no clock tree to measure,CORNER=slow MODE=func VIEWS=$(OWN)/views_placed sta -no_init -exit scripts/clock_tree.tcl)
+	$(call refuse,clock-slew,clock pins over the limit of 0.05,CORNER=slow MODE=func ARRAY_SDC=tests/cases/array_func_clock_tight.sdc sta -no_init -exit scripts/clock_slew.tcl)
 	@$(PYTHON_EXE) tests/cases/tm2_close.py $(OWN)/bad/tm2_close.gds
 	$(call refuse,tm2-spacing,runs closer than,$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN)/bad/tm2_close.gds)
 	$(call refuse,ir-sum,summed static drop over,$(PYTHON_EXE) scripts/ir_sum.py tests/cases/ir_over)

@@ -53,7 +53,7 @@ foreach level {column array} {
     puts "flat: $level netlist $netlist($level), parasitics $spef($level) ($stage($level))"
 }
 
-set sdc [need constraints/array_$mode.sdc]
+set sdc [need [expr {[info exists ::env(ARRAY_SDC)] ? $::env(ARRAY_SDC) : "constraints/array_$mode.sdc"}]]
 if {$missing} {
     exit 1
 }

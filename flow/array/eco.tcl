@@ -148,8 +148,8 @@ proc tree_for_port {net} {
     incr buffered
 }
 
-# The report names a flat register's pin without the escapes of its instance name ('\['), under
-# which get_pins finds nothing: such a name is looked up with them.
+# The report names a flat register's pin without the escapes of its instance name ('\['). get_pins
+# finds such names; one that it misses is looked up exactly with the escapes put back.
 # A top-level port gives no pin: its net is mended from its loads' lines (tree_for_port).
 proc timing_pin {name} {
     set pin [get_pins -quiet $name]
