@@ -12,11 +12,14 @@ floorplan, budgets and clocking in the Villarrica-CGRA specification.
 The constraints, the locked limits and the floorplan settings fix the
 budgets, pitches, layers and chain counts given here. Every figure measured on
 a layout names the run that gave it. The third pass had the column at
-720 x 1,580 um and the die at 2,980 x 1,998 um. The present design, built in
+720 x 1,580 um and the die at 2,980 x 1,998 um. The present design, first built in
 the fourth pass, turns the column's context memory (R90), which gives a
-678.24 x 1,680 um column and a 2,812.96 x 2,124 um die. The column of the
-fourth pass passes sign-off, and the array's run fails its two equivalence
-checks on 24 gated chain links between the columns (signoff/pending).
+678.24 x 1,680 um column and a 2,812.96 x 2,124 um die. The release run
+(run record Release run: make signoff at 26556c3) built both levels from a clean
+checkout, and both pass sign-off. Two items stand in ``signoff/pending``: the
+slew at the array's clock pin and at the columns' root clock buffers is over
+the constraints' 0.3 ns clock-path limit at slow (section Clocks), and the
+project's stricter antenna deck finds 36 gates above its allowed ratio.
 
 Outline
 -------
@@ -50,7 +53,7 @@ The die, the column positions, the band and the keep-out are those of the
 array floorplan in the run record
 Floorplan at the planned aspect (``floorplan: own area 522874 um2, band 417.7
 um at 50%, die 2813 x 2124 um, keep-out 354.0 um``), which was made from the
-synthesized netlist that the fourth pass also builds from. The fourth pass was built on
+synthesized netlist that the fourth pass also builds from. The fourth pass and the release run were built on
 this outline (the same line in its floorplan log).
 
 Pins
@@ -195,19 +198,19 @@ budget on top of the 3%.
    * - Static IR drop
      - Limit
      - Third pass
-     - Fourth pass
+     - Release run
    * - Column, worst rail
      - 1.5%
      - 0.062% (column signoff run)
-     - 0.107% (column signoff run, fourth pass)
+     - 0.107% (column signoff run, release run)
    * - Array, worst rail
      - 1.5%
      - 0.063% (array signoff run)
-     - 0.128% (array signoff run, fourth pass)
+     - 0.126% (array signoff run, release run)
    * - Summed at the column pins
      - 3%
      - 0.08%, 0.92 mV on ``VDD`` and 0.78 mV on ``VSS`` (own checks)
-     - 0.12%, 1.02 mV on ``VDD`` and 1.48 mV on ``VSS`` (own checks, fourth pass)
+     - 0.12%, 1.02 mV on ``VDD`` and 1.48 mV on ``VSS`` (own checks, release run)
 
 Clocks
 ------
@@ -251,26 +254,36 @@ with SRAM clock pins counted for insertion and not for skew.
      - Limit
      - Third pass, slow
      - Third pass, fast
-     - Fourth pass, slow
-     - Fourth pass, fast
+     - Release run, slow
+     - Release run, fast
    * - Insertion delay to the latest register
      - 5.1 ns
      - 4.036 ns
      - 1.763 ns
-     - 3.964 ns
-     - 1.756 ns
+     - 4.039 ns
+     - 1.780 ns
    * - Skew over both levels
      - 0.6 ns
      - 0.260 ns
      - 0.128 ns
-     - 0.303 ns
-     - 0.159 ns
+     - 0.300 ns
+     - 0.179 ns
 
 The figures are from the own clock-tree check of each pass (run records Own
-checks on the final layout, third pass, and Own checks, fourth pass). Sign-off's clock check of the array signoff run, third
+checks on the final layout, third pass, and Release run: make signoff at 26556c3). Sign-off's clock check of the array signoff run, third
 pass, gives the mean arrival at the port registers as 3.714 ns for
-``core_clk`` and 0.456 ns for ``reg_clk`` at slow. For the fourth pass
-they are 3.596 ns and 0.413 ns (array signoff run, fourth pass).
+``core_clk`` and 0.456 ns for ``reg_clk`` at slow. For the release run
+they are 3.652 ns and 0.416 ns (array signoff run, release run).
+
+The constraints limit the slew on clock paths to 0.3 ns. On the release
+run's layout, the own clock-slew check finds 7 clock pins over it at slow
+(signoff/pending, ``clock_slew``). The array's ``core_clk`` pin drives wire to
+the first trunk buffer, 253 um above the pin, and to the first delay buffer
+ahead of the register root, 835 um west of it, and with the constraints' ``sg13g2_buf_4`` driving the pin,
+the slew is 0.478 ns at the pin and 0.519 ns at the far buffer input. Until
+the array has its own clock input buffer at the pin, the chip's tree should
+drive ``core_clk`` with a strong buffer beside the pin. The columns' root
+buffer inputs are at 0.301 to 0.302 ns.
 
 Resets
 ------
@@ -398,11 +411,13 @@ chain runs through the top's own flip-flops, then from ``scan_in[i]`` of
      - ``scan_in[i]``, top, ``u_column_0`` to ``u_column_3``,
        ``scan_out[i]``
      - 1,281 to 1,286 (225 or 226 in the top, 264 or 265 in each column),
-       the same on the third and fourth passes (stitching reports)
+       the same on the third and fourth passes and the release run
+       (stitching reports, scan shift simulation)
    * - 8
      - ``reg_clk``
      - ``scan_in[8]``, register port front end, ``scan_out[8]``
-     - 93 on the third and fourth passes (stitching report)
+     - 93 on the third and fourth passes and the release run (stitching
+       report)
 
 The column's chains of the fourth pass are 264 or 265 flip-flops long, as on
 the third pass (scan_chains.rpt of the fourth pass's column). ``scan_en`` and
@@ -441,12 +456,12 @@ the top's netlist (40,725 pins).
    * - The top's own standard cells
      - 23.04 mW
      - array signoff run, third pass, per-instance table
-   * - Array on the workload, fourth pass
-     - 129.1 mW at typical (array signoff run, fourth pass)
-     - fourth pass
-   * - One column, fourth pass
-     - 24.98 mW at typical (column signoff run, fourth pass)
-     - fourth pass
+   * - Array on the workload, release run
+     - 129.2 mW at typical
+     - array signoff run, release run
+   * - One column, release run
+     - 24.98 mW at typical
+     - column signoff run, release run
 
 Hand-off views
 --------------
@@ -511,14 +526,13 @@ outside the repository. The hand-off constraints are written out by OpenSTA
 with that arrival added to every input delay and taken off every output
 delay, late for ``-max`` and early for ``-min``, so a file holds the
 arrivals of one corner, and its header lists them. The reference arrival of
-the fourth pass at slow is written in the header of ``cgra_array_func_slow.sdc`` that ``make handoff`` writes. A path-delay bound between lane ports does not add the
+the release run at slow is written in the header of ``cgra_array_func_slow.sdc`` that ``make handoff`` writes. A path-delay bound between lane ports does not add the
 output side's arrival, so the column's feedthrough bound comes out as the
 plain sum of 13.66 ns. The per-port table and flat timing are added whether
-they meet their limits or not, and their misses are those listed in
-``signoff/pending``.
+they meet their limits or not; on the release run both meet every limit.
 
 Nothing in ``build/`` is committed. Every view is rebuilt from the checkout by
-``make``. On the third-pass layout, ``make -j4 handoff`` took 4 minutes.
+``make``. In the release run, ``make -j4 handoff`` took 279 s.
 
 Estimates
 ---------

@@ -946,19 +946,19 @@ A count is of placed standard cells without fill, antenna diodes included.
      - Synthesis
      - Added in layout
      - Placed
-     - Placed, fourth pass
+     - Placed, release run
    * - Column
      - 16,500
      - 20,754
      - 7,224
      - 27,978
-     - 28,647 (fourth pass)
+     - 28,647 (release run, as on the fourth pass)
    * - Array top's own cells
      - 14,000
      - 7,426
      - 5,186
      - 12,612
-     - 13,575 (fourth pass)
+     - 13,789 (release run; 13,575 on the fourth pass, whose layout lacked 249 boundary buffers)
 
 ``DPU_COUNT`` stays at 4. The throughput of 16 multiply-accumulates and one
 sample in and out per cycle needs four DPUs in each of the four columns, and 3
@@ -966,7 +966,7 @@ would give 12 MACs per cycle. No function is added to the array top to reach
 its estimate, and none is taken from the column to meet its own. The column
 is over its estimate already at synthesis. The outlines were sized from the
 synthesized area. The third pass was placed and routed at 720 x 1,580 um for
-the column and 2,980 x 1,998 um for the die, and the fourth pass in the
+the column and 2,980 x 1,998 um for the die, and the fourth pass and the release run in the
 recomputed outlines of 678.24 x 1,680 um and 2,812.96 x 2,124 um.
 
 Most of the cells added in layout follow rules that hold in context as well.

@@ -60,3 +60,7 @@ with these differences elsewhere. The fix is to treat a boundary buffer of a
 column output as the column in that rule, and to rebuild the array from its
 clock step. It was not made in this pass, and the three items stand in
 ``signoff/pending``.
+
+The fix was made afterwards (commit 43ff381), and the release run's array
+passes ``equiv`` and ``rtl`` with 8 chain-end gates (runs/clean_run_2.rst).
+The same record corrects this pass's count of boundary buffers.

@@ -82,8 +82,9 @@ on a net whose load is a kept cell, so the array keeps the stub net between
 its boundary buffer and the column pin instead of the buffer.
 
 On the array, the third pass's floorplan and column views were placed with
-the boundary buffers (792, of which 492 drive a column input) and the
-budget file. Placement ended at +0.095 ns against +0.155 ns, with the
+the boundary buffers (792 counted, of which 492 drive a column input; 249
+of the output buffers were in fact not inserted, see the correction in
+runs/fourth_pass.rst) and the budget file. Placement ended at +0.095 ns against +0.155 ns, with the
 budgets of the core reset and the ``ctx_`` inputs as the worst paths::
 
    Startpoint: u_core_reset.stage[1]$_DFF_P_

@@ -249,3 +249,49 @@ The column gained 669 cells over the third pass, most of them in design
 repair (4,121 against 3,638), which the new 1.0 ns transition limit drives.
 The array's hold buffers fell from 251 to 40, because its boundary buffers
 now stand between the columns' outputs and its registers.
+
+Release run
+-----------
+
+``make cell-kinds`` on the release run's databases (runs/clean_run_2.rst,
+every stage of both levels) gives the column's counts of the fourth pass
+unchanged, and for the array top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Array top, fourth pass
+     - Array top, release run
+   * - Port buffers (the array's boundary buffers among them)
+     - 697
+     - 945
+   * - Scan
+     - 43
+     - 19
+   * - Clock tree
+     - 464
+     - 468
+   * - Hold buffers
+     - 40
+     - 42
+   * - Design repair
+     - 2,200
+     - 2,184
+   * - Timing repair
+     - 74
+     - 78
+   * - Tie cells
+     - 1,786
+     - 1,786
+   * - Antenna diodes
+     - 847
+     - 843
+   * - Logic total
+     - 13,575
+     - 13,789
+
+The port buffers grew by 248, against the 249 boundary buffers that the
+fourth pass's placement had counted but not inserted (runs/fourth_pass.rst);
+the one cell of difference was not traced. The scan cells lost the 24
+chain-end gates on the links between columns.

@@ -94,7 +94,19 @@ make, with the final column merged in.
 
 Placement put 792 boundary buffers at the column pins (492 driving a column
 input, 300 loading a column output) and kept the 384 lane nets between the
-columns from repair. The array's first sign-off run on this layout failed
+columns from repair.
+
+Correction, found after this pass: the count was of ``insert_buffer`` calls,
+and 249 of the 300 output calls inserted nothing. Each of those column
+outputs loads one flat register (``xb_wdata`` into ``u_crossbar.spine_wdata``),
+whose escaped name ``get_pins`` read from a one-element Tcl list as a pattern
+and did not match (RSZ-3015, a warning only). The net was kept from repair
+all the same. This layout therefore had 543 boundary buffers, 492 driving and
+51 loading, and 249 column outputs drove their register over a kept net. It
+was found when the array was rebuilt from its clock step for the chain-end
+fix and one such net, ``column_wdata[22]``, reached a slew of 1.03 ns, which
+the ECO could not mend (RSZ-3017). The release run (runs/clean_run_2.rst)
+was made with the fix. The array's first sign-off run on this layout failed
 its parasitics check on 525 nets and its fanout check on ``reg_clk``::
 
    fail slow_1p08V_125C: 525 of 13636 loaded nets have no or partial parasitics

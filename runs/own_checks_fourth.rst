@@ -49,7 +49,7 @@ levels, and ``make ir-sum`` after both sign-off runs. Every check passed.
      - 0.08%
      - 0.12% on VSS (1.48 mV), 0.08% on VDD (1.02 mV)
 
-The per-port table is in the documents (Per-port table of the fourth pass).
+The per-port table was in the documents as Per-port table of the fourth pass, which the release run's table has since replaced (runs/clean_run_2.rst).
 The lane feedthroughs that missed on the third pass now meet their bound by
 0.139 ns or more, because every lane pin has a ``sg13g2_buf_4`` beside it on
 both sides and each hop stands beside its output buffer.

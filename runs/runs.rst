@@ -318,3 +318,73 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - -
      - own_checks_fourth
+   * - Array trial at 26556c3, outside make
+     - array
+     - final, then signoff --only equiv, rtl, slack, electrical, clocks (PASS)
+     - +0.297
+     - -
+     - +0.106
+     - 0
+     - 0
+     - -
+     - clean_run_2
+   * - Release run, make signoff at 26556c3
+     - column
+     - signoff (PASS)
+     - +0.019
+     - -
+     - +0.054
+     - 0
+     - 0
+     - 395,336
+     - clean_run_2
+   * - Release run, make signoff at 26556c3
+     - array
+     - signoff (PASS)
+     - +0.297
+     - -
+     - +0.106
+     - 0
+     - 0
+     - 248,696
+     - clean_run_2
+   * - Release run, own checks
+     - both
+     - final
+     - +0.153
+     - 0
+     - +0.030
+     - 0
+     - -
+     - -
+     - clean_run_2
+   * - Release run, signoff --release
+     - both
+     - signoff (PASS, column 30 checks, array 31)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - clean_run_2
+   * - Release run's layout, make clock-slew
+     - both
+     - final (FAIL: 7 clock pins over 0.3 ns at slow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_2
+   * - Release run's layout, make antenna-strict
+     - array GDS
+     - final (FAIL: 36 gates over the ratio of 220)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_2

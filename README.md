@@ -11,34 +11,53 @@ port), with 15 SRAM macros in all.
 
 ![Array layout](doc/array_layout.png)
 
-The picture shows the routed array of the fourth pass (made by
+The picture shows the routed array of the release run (made by
 `scripts/layout_picture.py` from `build/array/final.gds`): the four columns at
 the north, each with its turned context memory along its west edge at the top
 and its operand bank pair at the southeast, the sample buffers and the program
 memory along the south edge, and the keep-out at the southeast corner. The
 column alone is in `doc/column_layout.png`.
 
-**Status: the column passes `signoff`, the array does not.** The fourth pass's column ends in `SIGNOFF PASS` (29 checks). The array's run passes 28 checks, DRC, LVS, slack, electrical, IR and `levels` among them, and fails `equiv` and `rtl`: the array's clock step put a `scan_en` gate on each of the 24 chain links between two columns, because the boundary buffers now hide the column that drives them, so those column inputs differ from the netlist with `scan_en` = 0 (signoff/pending, with the fix). Every own check passes, the per-port table included (41 of 41 rows in func, 33 of 33 in shift). The design is not signed off, and release 1.0 is not made.
+**Release 1.0 is commit `26556c3`, and the design is not signed off.** From
+a clean clone of that commit with an empty build folder, one `make signoff`
+(runs/clean_run_2.rst) built both levels from the RTL and ended in
+`SIGNOFF PASS` at both: the column with 29 checks, the array with 30, `equiv`,
+`rtl`, DRC, LVS, `slack`, `electrical`, IR and `levels` among them. Every own
+check that the commit had passed (flat timing in both modes at slow and fast,
+the per-port table in both modes, the clock tree over both levels, the summed
+IR drop, TopMetal2 spacing, the scan shift and the four-state reset), and
+`make -j4 handoff` then built and read back every view. `signoff run
+--release` passed on both levels. Two items stand, both in `signoff/pending`:
 
-The fourth pass turns the column's context memory by 90 degrees, which gives
-the planned outlines (column 678.24 x 1,680 um, 1:2.48; die 2,812.96 x
-2,124 um, 1.32:1). It gives every column pin its in-context boundary (a
-`sg13g2_buf_4` on both sides, 15 fF loads, 1.0 ns data and 0.3 ns clock
-transition limits at both levels), places each lane's hop beside its output
-buffer, and holds the array's side of each column pin to its budget while the
-array is built.
+- **Clock-path slew (`clock_slew`).** The requirements ask the project to
+  measure the slew at every pin of the clock tree against the SDC's
+  clock-path limit (0.3 ns) and to fail `make signoff` where one is over. The
+  release commit had no such check; it was added afterwards (`make
+  clock-slew`, part of `make own-checks`) and, on the release run's layout,
+  finds 7 pins over at slow in both modes (1 at typical, none at fast): the
+  array's clock port and the first two buffers behind it at 0.478 to
+  0.519 ns, where the port's modelled `sg13g2_buf_4` drives wire to a buffer
+  253 um above the pin and to another 835 um west of it, and the four
+  columns' root clock buffer inputs at 0.301 to 0.302 ns.
+  The fix, a clock input buffer at the array's pin and a root buffer at the
+  column's pin, rebuilds both levels.
+- **Strict antenna deck (`antenna_strict`).** `make antenna-strict`, which is
+  not part of `make signoff`, finds 36 gates above the allowed ratio of 220
+  (worst 264.4) on the release run's GDS, 12 in the column and 24 in the
+  array. Sign-off's antenna check and the kit's deck pass.
 
-A clean run of `make signoff` from commit `b4bf07d` with an empty build
-folder (runs/clean_run_1.rst) built the column to GDS, where its sign-off run
-failed slack (-0.576 ns on one lane output) and electrical (the `test_mode`
-net over the new slew limit and a clock root over the fanout limit), and
-`make signoff` then cut off the array's flow by a fault of its own recipe. The
-fixes are ECO rounds on the routed column (a slew pass that strengthens
-drivers, and a last round that only sizes cells and splits the clock root), a
-last round on the array, and the recipe. The fourth pass (runs/fourth_pass.rst)
-rebuilt the column from that run's repaired database and the array from
-synthesis with them, in the main build folder, stage by stage, not by one
-clean `make signoff`. No clean end-to-end run of the final commit was made.
+The commits after `26556c3` add the clock-slew check, the run's records and
+the documents, and correct a comment in `flow/array/eco.tcl`; for that
+comment a `make` reruns the array's ECO rounds, with the same script
+otherwise.
+
+The release run differs from the fourth pass (runs/fourth_pass.rst) only in
+the array: its clock step now gates only the first column's scan inputs, as
+the RTL ties them low (8 gates, where the boundary buffers had made it gate
+the 24 chain links between columns as well), and every column output that the
+array loads now has its boundary buffer (249 had been left out by a name
+lookup that matched nothing). The column is the fourth pass's, to the
+netlist.
 
 **RTL freeze** is declared at commit `cb3720f` (the column and array RTL at
 full size). From freeze on, coverage runs in CI, and an RTL change needs a
@@ -52,27 +71,32 @@ freeze, each for a failing check of the second pass:
 
 ## Targets and results
 
+A run named "release run" is the release run of commit `26556c3`
+(runs/clean_run_2.rst); its sign-off figures are those in `runs/signoff.csv`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run, fourth pass) |
+| Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run, release run) |
 | DPU cells per column | 4 (3 to 5 accepted) | 4 | first synthesis |
-| Column cells | about 16,500 (corrected plan in the specification) | 20,754 at synthesis, 28,647 placed | column signoff run and `make cell-kinds`, fourth pass |
-| Array top cells (own) | about 14,000 (corrected plan in the specification) | 7,426 at synthesis, 13,575 placed | `make cell-kinds`, fourth pass |
-| Column outline | about 1:2.5 at 52%, die at most 1,150,000 um2 | 678.24 x 1,680 um (1:2.48), 1,139,443 um2 | column signoff run, fourth pass |
-| Die outline | about 1.3:1 at 50%, at most 6,020,000 um2 | 2,812.96 x 2,124 um (1.32:1), 5,974,727 um2 | array signoff run, fourth pass |
+| Column cells | about 16,500 (corrected plan in the specification) | 20,754 at synthesis, 28,647 placed | column signoff run and `make cell-kinds`, release run |
+| Array top cells (own) | about 14,000 (corrected plan in the specification) | 7,426 at synthesis, 13,789 placed | array signoff run and `make cell-kinds`, release run |
+| Column outline | about 1:2.5 at 52%, die at most 1,150,000 um2 | 678.24 x 1,680 um (1:2.48), 1,139,443 um2 | column signoff run, release run |
+| Die outline | about 1.3:1 at 50%, at most 6,020,000 um2 | 2,812.96 x 2,124 um (1.32:1), 5,974,727 um2 | array signoff run, release run |
 | Channels between columns | at most 20 um | 19.7 um | array floorplan check |
-| Column setup, slow, extracted | met | +0.019 ns | column signoff run, fourth pass |
-| Column hold, fast, extracted | met | +0.054 ns | column signoff run, fourth pass |
-| Array setup and hold, extracted (columns by their views) | met | setup +0.317 ns at slow, hold +0.067 ns at fast | array signoff run, fourth pass |
-| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 2.088 ns mean and 0.237 ns at slow | column signoff run, fourth pass |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 3.964 ns and 0.303 ns at slow | own checks, fourth pass |
-| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.185 ns at slow, hold +0.030 ns at fast; shift setup +7.005 ns, hold +0.030 ns | own checks, fourth pass |
-| Column port budgets in context | every port within its budget | func 41 of 41 rows, shift 33 of 33 (doc/port_table.rst) | own checks, fourth pass |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | own checks, fourth pass |
-| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.107%, array 0.128%, summed 0.12% (VSS) | signoff runs and own checks, fourth pass |
-| Coverage | 90% of lines and branches | column 100% and 99.0%, array 97.9% and 96.1% | signoff runs, fourth pass |
-| Mutants | 26 of 30, 14 of 20 in control | column 30 and 19, array 29 and 18 | signoff runs, fourth pass |
-| DRC and LVS | clean | column clean, array clean | signoff runs, fourth pass |
+| Column setup, slow, extracted | met | +0.019 ns | column signoff run, release run |
+| Column hold, fast, extracted | met | +0.054 ns | column signoff run, release run |
+| Array setup and hold, extracted (columns by their views) | met | setup +0.297 ns at slow, hold +0.106 ns at fast | array signoff run, release run |
+| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 2.088 ns mean and 0.237 ns at slow | column signoff run, release run |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 4.039 ns and 0.300 ns at slow | own checks, release run |
+| Clock-path slew, every clock tree pin over both levels | at most 0.3 ns (SDC) | 0.519 ns at slow, 7 pins over (0.335 ns and 1 pin at typical, 0.229 ns at fast) | `make clock-slew` on the release run's layout, after the run |
+| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.153 ns at slow, hold +0.030 ns at fast; shift setup +6.933 ns, hold +0.030 ns | own checks, release run |
+| Column port budgets in context | every port within its budget | func 41 of 41 rows, shift 33 of 33 (doc/port_table.rst) | own checks, release run |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | own checks, release run |
+| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.107%, array 0.126%, summed 0.12% (VSS) | signoff runs and own checks, release run |
+| Coverage | 90% of lines and branches | column 100% and 99.0%, array 97.9% and 96.1% | signoff runs, release run |
+| Mutants | 26 of 30, 14 of 20 in control | column 30 and 19, array 29 and 18 | signoff runs, release run |
+| DRC and LVS | clean | column clean, array clean | signoff runs, release run |
+| Power on the workload | (none given) | array 129.2 mW with its four columns, one column 24.98 mW, at typical | signoff runs, release run |
 
 The run records are in `runs/`, each with the commit that adds it.
 `runs/signoff.csv` holds the figures of the last recorded full run of each
@@ -99,7 +123,7 @@ from an abstract of the placed column (without the column's timing views),
 each of the two floorplan checks on a wrong setting, which must fail, the
 queue proof and its refusal, and `signoff run --early` on the placed column
 and the synthesized array. A clean-clone dry run with an empty HOME and
-`CI=true` took 17.5 minutes beside a full build.
+`CI=true` took 17.9 minutes on commit `26556c3`, beside the release run.
 
 `make layout` takes both levels to GDS, and `make views-column` writes the
 column's abstract and its Liberty at slow, typical and fast.
@@ -117,10 +141,10 @@ added whether they meet their limits or not. Every view is read back: the LEF
 and Liberty by OpenROAD, each SDC by OpenSTA on the netlist and SPEF, where no
 object may be unmatched, `check_setup` must be clean and every port must keep
 the slack that it has on the layout, and the GDS by KLayout. `make
-handoff-bad` shows each read-back failing on a bad input. On the fourth-pass
-layout, `make -j4 handoff` took 255 seconds, and every read-back passed. `make own-checks`
+handoff-bad` shows each read-back failing on a bad input. In the release run,
+`make -j4 handoff` took 279 seconds, and every read-back passed. `make own-checks`
 runs the project's own checks (flat timing, the per-port table in both modes, the clock tree
-over both levels, TopMetal2 spacing, the summed IR drop, the scan shift and
+over both levels, the slew at every clock tree pin in each mode and corner, TopMetal2 spacing, the summed IR drop, the scan shift and
 the four-state reset simulations), and `make own-checks-bad` shows each of
 them failing on a bad input. `make antenna-strict` runs the array's GDS
 through a stricter copy of the kit's antenna deck, made at run time, which
