@@ -25,6 +25,7 @@ set column_output_budgets {
     * 2.5
 }
 set budget_uncertainty 0.26
+unset -nocomplain output_starts
 foreach buffer [get_cells -quiet boundary_in_*] {
     set column_pin ""
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]] {
@@ -51,5 +52,20 @@ foreach buffer [get_cells -quiet boundary_out_*] {
         if {[string match $pattern $port]} break
     }
     if {$budget eq "-"} continue
-    set_max_delay [expr {$budget - $budget_arrival + $budget_uncertainty}] -from [get_pins [get_full_name $buffer]/A]
+    dict lappend output_starts $budget [get_pins [get_full_name $buffer]/A]
+}
+# An output's bound names its ends: the data pins of the array's registers, the inputs of the
+# columns and SRAMs and the array's outputs. Without them a diode that the router puts on a
+# boundary buffer's output net became an end of its own, with no clock and the bound's negative
+# value for a required time (-1.285 ns at global route in a trial of the clock input buffer).
+set output_ends [concat [all_registers -data_pins] [all_outputs]]
+foreach cell [get_cells *] {
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]] || [string match u_column_* [get_full_name $cell]]} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            lappend output_ends $pin
+        }
+    }
+}
+foreach {budget starts} [expr {[info exists output_starts] ? $output_starts : {}}] {
+    set_max_delay [expr {$budget - $budget_arrival + $budget_uncertainty}] -from $starts -to $output_ends
 }

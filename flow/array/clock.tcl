@@ -159,7 +159,19 @@ set middle_x [expr {($left_x + $right_x) / 2}]
 set port_box [[$block findBTerm core_clk] getBBox]
 set port [list [to_um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] [expr {[to_um [$port_box yMax]] + 10.0}]]
 
-set middle [trunk_arm $port [list $middle_x $spine_y] $port_net]
+# The port drove the trunk's first buffer 253 um up and the register root's delay buffers 835 um
+# across, whose wire took the pin and both inputs to 0.48 to 0.52 ns at slow against the SDC's
+# 0.3 ns clock-path limit (make clock-slew on release 1.0). A clock input buffer beside the pin is
+# now the port's one load, and the trunk and the register branch start from it.
+set input_inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_cell] clock_input]
+$input_inst setLocation [um [lindex $port 0]] [um [lindex $port 1]]
+$input_inst setPlacementStatus PLACED
+[$input_inst findITerm A] connect $port_net
+set input_net [odb::dbNet_create $block clock_input_net]
+$input_net setSigType CLOCK
+[$input_inst findITerm X] connect $input_net
+
+set middle [trunk_arm $port [list $middle_x $spine_y] $input_net]
 set arms {}
 foreach side_x [list $left_x $right_x] {
     lappend arms [trunk_arm [list $middle_x $spine_y] [list $side_x $spine_y] $middle]
@@ -178,7 +190,8 @@ puts "clock: column trunk of $trunk_index buffers, spine at $spine_y um"
 
 # The array's registers and SRAMs hang on a root buffer of their own beside the port,
 # which the delay that matches them to the columns goes ahead of.
-set registers_net [trunk_buffer {*}$port $port_net]
+set registers_net [trunk_buffer {*}$port $input_net]
+set register_root [[$registers_net getFirstOutput] getInst]
 $registers_net rename core_clk_registers
 foreach iterm $loads {
     if {[[$iterm getInst] getMaster] eq [[lindex $columns 0] getMaster]} continue
@@ -193,6 +206,35 @@ clock_tree_synthesis -clk_nets {core_clk_registers reg_clk} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The tree builder moves the register root from beside the port to the root of its tree, 835 um
+# away on release 1.0, so the root is reached by a branch of its own from the clock input buffer,
+# with buffers at most a trunk spacing apart, the last a spacing or less before the root.
+lassign [$register_root getLocation] root_x root_y
+set branch_end [list [to_um $root_x] [to_um $root_y]]
+lassign $port x0 y0
+lassign $branch_end x1 y1
+set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+set stages [expr {max(1, int(ceil($length / $clock_trunk_spacing)))}]
+set net $input_net
+for {set stage 1} {$stage < $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    if {$along <= abs($y1 - $y0)} {
+        set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+    } else {
+        set rest [expr {$along - abs($y1 - $y0)}]
+        set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+    }
+    set net [trunk_buffer {*}$point $net]
+}
+[$register_root findITerm A] disconnect
+[$register_root findITerm A] connect $net
+set_dont_touch [get_nets {clock_trunk_* clock_input_net}]
+# the delay that matches the registers to the columns goes in on the root's own input net
+unset_dont_touch [get_nets [$net getName]]
+puts [format "clock: register root at (%.1f, %.1f), %.0f um from the port, behind %d branch buffers" \
+    {*}$branch_end $length [expr {$stages - 1}]]
+estimate_parasitics -placement
 
 # The port budgets count from the mean register arrival, so the SDC is read again on the built tree.
 set ::clock_tree_built 1
@@ -216,7 +258,7 @@ set target [expr {$pin_mean + $column_internal}]
 lassign [report_clock_tree core_clk slow] earliest latest mean
 
 # delay ahead of the register root, a buffer at a time, up to the columns' mean latency
-set root_buffer [$block findInst clock_trunk_[expr {$trunk_index - 1}]]
+set root_buffer $register_root
 lassign [$root_buffer getLocation] x y
 set delays 0
 while {$mean < $target - $clock_delay_tolerance && $delays < 60} {
