@@ -91,6 +91,14 @@ unset_case_analysis [get_ports scan_en]
 
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+# Diodes for the strict reading of the antenna deck go in before routing, so that the router
+# plans their wires with all others. Put in by the last round on the routed layout instead, they
+# made the incremental router detour SRAM input nets around the banks (82 fF to 230 fF on one, an
+# SRAM input slew of 1.18 ns against 0.60 ns at slow) on the first build with them.
+set diodes [macro_input_diodes macro_diode $macro_halo]
+puts "clock: $diodes diodes beside SRAM inputs"
+set diodes [port_load_diodes port_diode]
+puts "clock: $diodes diodes beside the gates that input pins drive"
 detailed_placement
 check_placement
 global_connect

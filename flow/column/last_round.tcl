@@ -272,13 +272,6 @@ foreach net [$block getNets] {
     incr split
 }
 
-# Diodes for the strict reading of the antenna deck go in after the last repair, because every
-# round before may still add a hold buffer that becomes an input pin's first gate, or buffer an
-# SRAM input afresh, and a diode placed earlier would stand beside a gate that is no longer there.
-set diodes [macro_input_diodes macro_diode $macro_halo]
-puts "last round: $diodes diodes beside SRAM inputs"
-set diodes [port_load_diodes port_diode]
-puts "last round: $diodes diodes beside the gates that input pins drive"
 detailed_placement
 
 set nets {}
