@@ -766,10 +766,11 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 Each column builds its own tree from its ``core_clk`` pin at x = 125 um on its
-south edge. An input arm of ``sg13g2_buf_16`` cells at most 600 um apart, up
-from the pin and then across, carries the clock to the middle of the core,
-where the tree starts, so that no clock wire inside the column is longer than
-about 600 um. The array buffers its ``core_clk`` pin with a ``sg13g2_buf_16``
+south edge. After the tree is built, a ``sg13g2_buf_16`` clock input buffer
+takes the pin's two loads, the register branch's first buffer and the macro
+tree's root in the middle of the core, where the register branch leaves the
+way to the root, so that both branches get the same added delay and the
+1 mm wire from the pin is cut in two. The array buffers its ``core_clk`` pin with a ``sg13g2_buf_16``
 beside the pin, whose output is the pin's only load, and drives from it a
 balanced trunk to the four column clock pins and a buffered branch, with
 buffers at most 250 um apart, to the root of its own tree. The column pins
@@ -1198,11 +1199,11 @@ Clock budget
      - Skew
      - Notes
    * - column tree, from its pin
-     - at most 2.6 ns
+     - at most 2.3 ns
      - 0.25 ns
      - inside one column
    * - array trunk, from the array pin to the column pins
-     - at most 2.2 ns
+     - at most 2.5 ns
      - 0.1 ns spread
      - between column pins
    * - both levels, every register
@@ -1210,20 +1211,12 @@ Clock budget
      - 0.6 ns
      - the requirement
 
-A column register is reached within 2.2 + 2.6 = 4.8 ns, which leaves 0.3 ns of
+A column register is reached within 2.5 + 2.3 = 4.8 ns, which leaves 0.3 ns of
 the 5.1 ns bound for the array's own registers, which are delayed to the
 columns' mean latency. Registers of two different columns differ by at most
 0.25 + 0.1 = 0.35 ns, the figure used in the window budget. The array's own
 registers must stay within 0.3 ns of the columns' mean latency to keep the
 whole within 0.6 ns.
-
-Up to release 1.0 the split was 2.3 ns for the column and 2.5 ns for the
-trunk. The clock input arm of the column (section Clock structure) moved its
-latest register from 2.011 to 2.400 ns, and the array's clock input buffer
-moved the column pins from 2.096 to 2.108 ns to 1.855 to 1.868 ns, both at
-slow on the placement estimate of the clock step (trials of the clock steps
-on the release 1.0 placement, outside make). The split moved by 0.3 ns, and
-the sum, which is what the requirement bounds, is unchanged.
 
 IR drop
 ~~~~~~~

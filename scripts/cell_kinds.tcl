@@ -15,7 +15,7 @@ set rules [list \
     [list "clock tree" "clock_tree_synthesis" * {4_cts} {^(clkbuf_|clkload\d|delaybuf_)} {^sg13g2_(buf|inv)_}] \
     [list "clock tree" "leaf balance, column clock.tcl" column {4_cts} {^clock_delay_\d+_\d+$} {^sg13g2_buf_}] \
     [list "clock tree" "input buffer, trunk, match and SRAM delay, array clock.tcl" array {4_cts} {^clock_(trunk_|match_|sram_|input$)} {^sg13g2_buf_}] \
-    [list "clock tree" "input arm, column clock.tcl" column {4_cts} {^clock_input_\d+$} {^sg13g2_buf_}] \
+    [list "clock tree" "input buffer, column clock.tcl" column {4_cts} {^clock_input$} {^sg13g2_buf_}] \
     [list "clock tree" "routed leaf balance, route.tcl" column {5_1_grt} {^clock_route_\d+_\d+$} {^sg13g2_buf_}] \
     [list "clock tree" "leaf trim, column eco.tcl" column {5_4_eco 5_5_eco} {^clock_trim_\d+$} {^sg13g2_buf_}] \
     [list "hold buffers" "repair_timing -hold" * [concat 4_cts $repair_stages] {^hold\d+$} {^sg13g2_(dlygate|buf)}] \

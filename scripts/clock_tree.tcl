@@ -2,10 +2,9 @@ source scripts/flat_session.tcl
 
 set insertion_limit 5.1
 set skew_limit 0.6
-# the split of the 5.1 ns between the levels (specification, section Clock budget)
-set column_insertion_limit 2.6
+set column_insertion_limit 2.3
 set column_skew_limit 0.25
-set trunk_limit 2.2
+set trunk_limit 2.5
 set spread_limit 0.1
 
 if {!$clock_tree_built} {

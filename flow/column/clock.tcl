@@ -11,54 +11,64 @@ set_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The core_clk pin stands on the south edge, about 1 mm of wire from the middle of the core where
-# the tree starts, and that wire alone took the tree's first buffer input to 0.301 ns against the
-# SDC's 0.3 ns clock-path limit in context (make clock-slew on release 1.0). An input arm of
-# buffers at most the arm spacing apart, up from the pin and then across, carries the clock to
-# the middle of the core instead, and the tree is built from the last one's output. A spacing of
-# 600 um halves the wire with two buffers; a 262 um spacing (five buffers) gave about 0.1 ns more
-# insertion delay on the placement estimate, so the fewer buffers are kept.
-set block [ord::get_db_block]
-set clock_port [$block findBTerm core_clk]
-set pin_box [$clock_port getBBox]
-set core_box [$block getCoreArea]
-set from_x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set from_y [to_um [$core_box yMin]]
-set to_x [to_um [expr {([$core_box xMin] + [$core_box xMax]) / 2}]]
-set to_y [to_um [expr {([$core_box yMin] + [$core_box yMax]) / 2}]]
-set arm_length [expr {abs($to_y - $from_y) + abs($to_x - $from_x)}]
-set arm_stages [expr {max(1, int(ceil($arm_length / $clock_input_spacing)))}]
-set arm_net [$clock_port getNet]
-set arm_loads [$arm_net getITerms]
-for {set stage 1} {$stage <= $arm_stages} {incr stage} {
-    set along [expr {$arm_length * $stage / $arm_stages}]
-    if {$along <= abs($to_y - $from_y)} {
-        set point [list $from_x [expr {$from_y + $along}]]
-    } else {
-        set point [list [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($along - abs($to_y - $from_y))}] $to_y]
-    }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_input_cell] clock_input_$stage]
-    $inst setLocation [um [lindex $point 0]] [um [lindex $point 1]]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $arm_net
-    # a net named like its buffer stops the netlist readers of the sign-off flow
-    set arm_net [odb::dbNet_create $block clock_input_${stage}_net]
-    $arm_net setSigType CLOCK
-    [$inst findITerm X] connect $arm_net
-}
-foreach iterm $arm_loads {
-    $iterm disconnect
-    $iterm connect $arm_net
-}
-puts [format "clock: input arm of %d buffers over %.0f um from the core_clk pin to (%.1f, %.1f)" \
-    $arm_stages $arm_length $to_x $to_y]
-
 # The Liberty fanout limit of 8 binds the tree as well, so leaves are clustered by eight.
 # The tree gets no wider rule, because repair after the tree has stopped on it (ODB-0445).
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The core_clk pin stands on the south edge, and its wire runs to the register branch's first
+# buffer and on, about 1 mm in all, to the macro tree's root in the middle of the core. In context
+# that wire alone took the root's input to 0.301 ns against the SDC's 0.3 ns clock-path limit
+# (make clock-slew on release 1.0). A clock input buffer on the way from the pin to the farther of
+# the two takes both, where the nearer one branches off, though at most halfway: each branch gets
+# the same added delay and about the wire that it had, and the far wire is a fifth shorter. Put
+# halfway, 305 um past the branch, it gave 0.03 ns more skew on the placement estimate (trial on
+# the release 1.0 placement). The tree is built from the pin first: built from an arm of buffers instead, the
+# tree builder left the clock gates where placement had put them, up to 300 um from their own
+# trees' roots, and their outputs reached 0.61 ns (trial on the release 1.0 placement).
+set block [ord::get_db_block]
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [[$block getCoreArea] yMin]
+set farthest {}
+foreach iterm [$port_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {![llength $farthest] || $distance > [lindex $farthest 0]} {
+        set farthest [list $distance $x $y]
+    }
+}
+lassign $farthest distance far_x far_y
+# how far along the way, up from the pin and then across, a load's wire branches off
+proc along_the_way {x y} {
+    global pin_x pin_y far_x far_y
+    set upright [expr {abs($far_y - $pin_y)}]
+    set rise [expr {abs($y - $pin_y)}]
+    if {$rise < $upright} {
+        return $rise
+    }
+    return [expr {$upright + min(abs($x - $pin_x), abs($far_x - $pin_x))}]
+}
+set half [expr {$distance / 2}]
+foreach iterm [$port_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x == $far_x && $y == $far_y} continue
+    set half [expr {min($half, [along_the_way $x $y])}]
+}
+if {$half <= abs($far_y - $pin_y)} {
+    set point [list $pin_x [expr {$pin_y + ($far_y > $pin_y ? $half : -$half)}]]
+} else {
+    set rest [expr {$half - abs($far_y - $pin_y)}]
+    set point [list [expr {$pin_x + ($far_x > $pin_x ? $rest : -$rest)}] $far_y]
+}
+insert_buffer -buffer_cell $clock_input_cell -load_pins [sta_pins_of [$port_net getITerms]] \
+    -location [lmap value $point {to_um $value}] -buffer_name clock_input -net_name clock_input_net
+puts [format "clock: input buffer at (%.1f, %.1f) um, on the way to the farthest of the pin's loads, %.0f um away" \
+    {*}[lmap value $point {to_um $value}] [to_um $distance]]
 
 estimate_parasitics -placement
 repair_clock_nets
