@@ -766,11 +766,7 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 Each column builds its own tree from its ``core_clk`` pin at x = 125 um on its
-south edge. After the tree is built, a ``sg13g2_buf_16`` clock input buffer
-takes the pin's two loads, the register branch's first buffer and the macro
-tree's root in the middle of the core, where the register branch leaves the
-way to the root, so that both branches get the same added delay and the
-1 mm wire from the pin is cut in two. The array buffers its ``core_clk`` pin with a ``sg13g2_buf_16``
+south edge. The array buffers its ``core_clk`` pin with a ``sg13g2_buf_16``
 beside the pin, whose output is the pin's only load, and drives from it a
 balanced trunk to the four column clock pins and a buffered branch, with
 buffers at most 250 um apart, to the root of its own tree. The column pins

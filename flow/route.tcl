@@ -71,11 +71,7 @@ switch $step {
         repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_gate_cloning
         puts "route: [remove_buffer_chains 4] buffers in chains removed"
         estimate_parasitics -global_routing
-        # The second repair only sizes and swaps pins: its rebuffering stopped on a signal (SIGSEGV
-        # in Rebuffer::rebufferPin, from Sta::vertexWorstSlackPath) on the column with the clock
-        # input arm, after the chains above were cut out by hand, and on release 1.0 it inserted
-        # no buffer at either level.
-        repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_buffering
+        repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
         puts "route: [remove_buffer_chains 4] buffers in chains removed after the second repair"
         repair_timing -hold -hold_margin $route_hold_margin
         reroute_changes

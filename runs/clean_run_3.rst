@@ -41,11 +41,14 @@ Causes read on the release 1.0 layout
 Changes
 -------
 
-- **Column clock input arm** (flow/column/clock.tcl). Two ``sg13g2_buf_16``
-  cells, at most 600 um apart, run up from the pin and then across to the
-  middle of the core, and the tree is built from the second one's output. A
-  trial with five buffers, 262 um apart, gave a latest register about
-  0.1 ns later on the placement estimate.
+- **Column clock input buffer** (flow/column/clock.tcl).
+  - After the tree is built, a ``sg13g2_buf_16`` takes the pin's two loads.
+    It stands where the register branch leaves the way to the macro root,
+    and at most halfway to the root.
+  - On the 1.0 placement it stood at (125.3, 210.6) um, 816 um short of
+    the root. Both branches get the same added delay.
+  - A first form built the tree from an arm of two buffers up to the middle
+    of the core. It is described under Builds that did not end below.
 - **Array clock input buffer** (flow/array/clock.tcl).
   - A ``sg13g2_buf_16`` beside the pin is the pin's only load, and the
     trunk starts from it.
@@ -74,10 +77,6 @@ Changes
     on one with them.
   - That repair now only sizes cells and swaps pins. On release 1.0 it
     inserted no buffer at either level.
-- **Clock budget split** (doc/spec.rst, section Clock budget;
-  scripts/clock_tree.tcl). The split is now 2.6 ns for the column tree and
-  2.2 ns for the trunk, where it was 2.3 ns and 2.5 ns. The 4.8 ns sum and
-  the requirement's 5.1 ns are unchanged.
 - **ECO sizing leaves kept cells alone** (flow/column/eco.tcl,
   flow/array/eco.tcl). The ECO rounds now skip cells kept from repair, as
   the last round already did.
@@ -110,3 +109,87 @@ Each trial ran a changed stage script on a copy of a release 1.0 database:
        final and GDS
      - 129 SRAM and 256 input diodes, 0 routing and 0 antenna violations;
        ``antenna_strict.py`` on the column GDS: no marker
+   * - Column clock step with one input buffer after the tree, halfway to
+       the macro root (125.3, 516.7) um
+     - clock gates moved to their trees' roots as on 1.0; latest register
+       2.101 ns, skew 0.370 ns on the placement estimate (1.0: 2.011 and
+       0.341 ns)
+   * - The same with the buffer where the register branch leaves the way
+       (125.3, 210.6) um, as committed
+     - latest register 1.921 ns, skew 0.348 ns at slow and 0.278 ns at fast
+       (1.0: 0.278 ns), slow WNS -0.208 ns (1.0: -0.197 ns)
+
+Builds that did not end
+-----------------------
+
+Two builds ran ``make signoff`` before the release run. Neither could stand
+as the record, and what each found is kept here.
+
+**Clean clone of d978c45** (the arm, with the diodes put in by the column's
+last round). Started at 08:52 UTC.
+
+- The column failed ``electrical`` at sign-off: 20 SRAM input pins were
+  over the SRAM Liberty's transition at slow, the worst
+  ``g_bank[1].u_bank.u_sram.u_macro/A_DIN[17]`` at 1.17 ns against
+  0.595 ns.
+  - On the second ECO round's extracted wires that pin was at 0.448 ns.
+  - The last round rerouted 485 nets around its 391 new diodes, and the
+    router took that net around the west edge of the column. Its
+    capacitance went from 82 fF to 230 fF.
+  - The diodes were then moved to the clock step, before routing
+    (b9efe33).
+- The array was built on that column. It signed off in every check but
+  ``levels``, which fails on the column's report:
+
+  ::
+
+     setup +0.596 ns at slow, hold +0.098 ns at fast, IR 0.138%, 131.7 mW
+
+- ``antenna_strict.py`` on that array GDS passed: 2 markers at 204.8, which
+  is within the 220 that may stand.
+- The own checks were stopped after the clock tree and the slew check at
+  func and slow.
+  - Clock tree: 4.179 ns over both levels, skew 0.236 ns, column insertion
+    2.336 ns, array pin to the column pins 1.785 ns, spread of the column
+    pins 0.007 ns.
+  - Clock slew: 292 pins over 0.3 ns, every one inside a column. The worst
+    was ``u_column_0/clkbuf_0_u_rf0.g_word[14].u_gate.gated_clock/A`` at
+    0.569 ns. No pin of the array's own tree was over.
+
+**Clean clone of b9efe33**, started at 10:23 UTC.
+
+- The column's second ECO round stopped when its setup sizing tried to
+  resize a port buffer kept from repair::
+
+     [ERROR ODB-0368] Attempt to change master of dont_touch instance input139
+
+- With the fix (43bfd76) pulled into the same checkout, ``make signoff``
+  went on from the first ECO round.
+- It was stopped there, because the d978c45 run had shown the gated-clock
+  slew. The slew came from the arm, and b9efe33 has it too:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Column alone, repair after extraction, extracted, slow
+       - Clock pins over 0.3 ns
+       - Worst
+     * - Release 1.0
+       - 2 (the port's modelled ``sg13g2_buf_4``)
+       - ``clkbuf_0_core_clk/A``, 0.562 ns
+     * - d978c45
+       - 70
+       - ``clkbuf_0_u_rf0.g_word[15].u_gate.gated_clock/A``, 0.561 ns
+     * - b9efe33
+       - 73
+       - ``clkbuf_0_u_context.g_shadow_word[2].u_gate.gated_clock/A``,
+         0.607 ns
+
+- The cause is in the clock step.
+  - On 1.0 the tree builder moved each clock gate to the root of its own
+    tree. ``u_rf0.g_word[14].u_gate.u_gate`` went from (505, 495) um after
+    placement to (582, 718) um, beside its root at (590, 718) um.
+  - Built from the arm, the tree builder left the gate at (505, 495) um, so
+    the gate's ``sg13g2_slgcp_1`` output drove 300 um of wire.
+- The column's clock is therefore buffered after its tree is built
+  (3d2a825), and the trees are those of 1.0.

@@ -15,7 +15,6 @@ set rules [list \
     [list "clock tree" "clock_tree_synthesis" * {4_cts} {^(clkbuf_|clkload\d|delaybuf_)} {^sg13g2_(buf|inv)_}] \
     [list "clock tree" "leaf balance, column clock.tcl" column {4_cts} {^clock_delay_\d+_\d+$} {^sg13g2_buf_}] \
     [list "clock tree" "input buffer, trunk, match and SRAM delay, array clock.tcl" array {4_cts} {^clock_(trunk_|match_|sram_|input$)} {^sg13g2_buf_}] \
-    [list "clock tree" "input buffer, column clock.tcl" column {4_cts} {^clock_input$} {^sg13g2_buf_}] \
     [list "clock tree" "routed leaf balance, route.tcl" column {5_1_grt} {^clock_route_\d+_\d+$} {^sg13g2_buf_}] \
     [list "clock tree" "leaf trim, column eco.tcl" column {5_4_eco 5_5_eco} {^clock_trim_\d+$} {^sg13g2_buf_}] \
     [list "hold buffers" "repair_timing -hold" * [concat 4_cts $repair_stages] {^hold\d+$} {^sg13g2_(dlygate|buf)}] \
@@ -29,7 +28,6 @@ set rules [list \
     [list "tie cells" "repair_tie_fanout" * {3_2_resize} {.} {^sg13g2_tie(hi|lo)$}] \
     [list "antenna diodes" "repair_antennas" * [concat $repair_stages 5_2_route 5_6_last] {^ANTENNA_} {^sg13g2_antennanp$}] \
     [list "antenna diodes" "column edge diodes, array clock.tcl" array {4_cts} {^column_diode_\d+$} {^sg13g2_antennanp$}] \
-    [list "antenna diodes" "SRAM input and input pin diodes, column clock.tcl" column {4_cts} {^(macro|port)_diode_\d+$} {^sg13g2_antennanp$}] \
     [list "fill" "filler_placement" * [concat $repair_stages 5_2_route 5_6_last] {^FILLER_} {^sg13g2_fill_}] \
 ]
 set kinds {synthesis "port buffers" scan "clock tree" "hold buffers" "design repair" "timing repair" "tie cells" "antenna diodes" unclassified}

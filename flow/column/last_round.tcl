@@ -271,7 +271,6 @@ foreach net [$block getNets] {
         [$inst getName] [llength $loads] $smaller $half [llength $moved]]
     incr split
 }
-
 detailed_placement
 
 set nets {}

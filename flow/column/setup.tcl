@@ -46,7 +46,6 @@ set timing_driven 1
 # estimate only, since the placement estimate misses the spread of the routed wires.
 set clock_layers Metal3-Metal5
 set clock_buffer_distance 300
-set clock_input_cell sg13g2_buf_16
 set clock_cluster_diameter 100
 set clock_balance_window 0.08
 set clock_balance_rounds 0
