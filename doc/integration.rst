@@ -14,12 +14,15 @@ budgets, pitches, layers and chain counts given here. Every figure measured on
 a layout names the run that gave it. The third pass had the column at
 720 x 1,580 um and the die at 2,980 x 1,998 um. The present design, first built in
 the fourth pass, turns the column's context memory (R90), which gives a
-678.24 x 1,680 um column and a 2,812.96 x 2,124 um die. The release run
-(run record Release run: make signoff at 26556c3) built both levels from a clean
-checkout, and both pass sign-off. Two items stand in ``signoff/pending``: the
-slew at the array's clock pin and at the columns' root clock buffers is over
-the constraints' 0.3 ns clock-path limit at slow (section Clocks), and the
-project's stricter antenna deck finds 36 gates above its allowed ratio.
+678.24 x 1,680 um column and a 2,812.96 x 2,124 um die. The release run is
+that of release 1.1 (run record Release run 1.1: the array's clock input
+buffer, and three column builds). Its column is that of release 1.0, which
+was built from a clean checkout (run record Release run: make signoff at
+26556c3), and its array was rebuilt with a clock input buffer at its
+``core_clk`` pin. Both levels pass sign-off. Two items stand in
+``signoff/pending``. The slew at the columns' root clock buffers is over the
+constraints' 0.3 ns clock-path limit at slow (section Clocks). The project's
+stricter antenna deck finds 40 gates above its allowed ratio.
 
 Outline
 -------
@@ -206,7 +209,7 @@ budget on top of the 3%.
    * - Array, worst rail
      - 1.5%
      - 0.063% (array signoff run)
-     - 0.126% (array signoff run, release run)
+     - 0.128% (array signoff run, release run)
    * - Summed at the column pins
      - 3%
      - 0.08%, 0.92 mV on ``VDD`` and 0.78 mV on ``VSS`` (own checks)
@@ -260,30 +263,32 @@ with SRAM clock pins counted for insertion and not for skew.
      - 5.1 ns
      - 4.036 ns
      - 1.763 ns
-     - 4.039 ns
-     - 1.780 ns
+     - 3.763 ns
+     - 1.737 ns
    * - Skew over both levels
      - 0.6 ns
      - 0.260 ns
      - 0.128 ns
-     - 0.300 ns
-     - 0.179 ns
+     - 0.327 ns
+     - 0.199 ns
 
 The figures are from the own clock-tree check of each pass (run records Own
-checks on the final layout, third pass, and Release run: make signoff at 26556c3). Sign-off's clock check of the array signoff run, third
+checks on the final layout, third pass, and Release run 1.1: the array's clock input buffer, and three column builds). Sign-off's clock check of the array signoff run, third
 pass, gives the mean arrival at the port registers as 3.714 ns for
 ``core_clk`` and 0.456 ns for ``reg_clk`` at slow. For the release run
-they are 3.652 ns and 0.416 ns (array signoff run, release run).
+they are 3.473 ns and 0.409 ns (array signoff run, release run).
 
-The constraints limit the slew on clock paths to 0.3 ns. On the release
-run's layout, the own clock-slew check finds 7 clock pins over it at slow
-(signoff/pending, ``clock_slew``). The array's ``core_clk`` pin drives wire to
-the first trunk buffer, 253 um above the pin, and to the first delay buffer
-ahead of the register root, 835 um west of it, and with the constraints' ``sg13g2_buf_4`` driving the pin,
-the slew is 0.478 ns at the pin and 0.519 ns at the far buffer input. Until
-the array has its own clock input buffer at the pin, the chip's tree should
-drive ``core_clk`` with a strong buffer beside the pin. The columns' root
-buffer inputs are at 0.301 to 0.302 ns.
+The constraints limit the slew on clock paths to 0.3 ns. The array's
+``core_clk`` pin drives only a ``sg13g2_buf_16`` beside the pin, from which
+the trunk and a buffered branch to the array's register root start, so the
+chip's tree sees one buffer input at the pin. On the release run's layout
+the own clock-slew check finds no pin of the array's own tree over the
+limit, where release 1.0 had three at 0.478 to 0.519 ns. It finds the four
+columns' macro tree root inputs over it at slow, at 0.301 to 0.314 ns, and
+none at typical or fast (signoff/pending, ``clock_slew``).
+Inside each column the ``core_clk`` pin drives about 1 mm of wire to the
+root of the column's macro tree, which stays at the limit whatever drives
+the pin.
 
 Resets
 ------
@@ -457,7 +462,7 @@ the top's netlist (40,725 pins).
      - 23.04 mW
      - array signoff run, third pass, per-instance table
    * - Array on the workload, release run
-     - 129.2 mW at typical
+     - 129.3 mW at typical
      - array signoff run, release run
    * - One column, release run
      - 24.98 mW at typical
@@ -532,7 +537,7 @@ plain sum of 13.66 ns. The per-port table and flat timing are added whether
 they meet their limits or not; on the release run both meet every limit.
 
 Nothing in ``build/`` is committed. Every view is rebuilt from the checkout by
-``make``. In the release run, ``make -j4 handoff`` took 279 s.
+``make``. In the release run, ``make -j4 handoff`` took 284 s.
 
 Estimates
 ---------

@@ -960,7 +960,7 @@ A count is of placed standard cells without fill, antenna diodes included.
      - 7,426
      - 5,186
      - 12,612
-     - 13,789 (release run; 13,575 on the fourth pass, whose layout lacked 249 boundary buffers)
+     - 13,761 (release 1.1 run; 13,789 on release 1.0, 13,575 on the fourth pass, whose layout lacked 249 boundary buffers)
 
 ``DPU_COUNT`` stays at 4. The throughput of 16 multiply-accumulates and one
 sample in and out per cycle needs four DPUs in each of the four columns, and 3

@@ -295,3 +295,48 @@ The port buffers grew by 248, against the 249 boundary buffers that the
 fourth pass's placement had counted but not inserted (runs/fourth_pass.rst);
 the one cell of difference was not traced. The scan cells lost the 24
 chain-end gates on the links between columns.
+
+Release run 1.1
+---------------
+
+``make cell-kinds`` on the release 1.1 run's databases (runs/clean_run_3.rst)
+gives the column's counts of release 1.0 unchanged, since the column's
+databases are 1.0's. For the array top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Array top, release 1.0
+     - Array top, release 1.1
+   * - Port buffers (the array's boundary buffers among them)
+     - 945
+     - 945
+   * - Scan
+     - 19
+     - 19
+   * - Clock tree (the input buffer and branch among them)
+     - 468
+     - 470
+   * - Hold buffers
+     - 42
+     - 41
+   * - Design repair
+     - 2,184
+     - 2,197
+   * - Timing repair
+     - 78
+     - 29
+   * - Tie cells
+     - 1,786
+     - 1,786
+   * - Antenna diodes
+     - 843
+     - 850
+   * - Logic total
+     - 13,789
+     - 13,761
+
+The clock tree gained the input buffer and the four branch buffers, and it
+lost three of the delay buffers that match the registers to the columns
+(11 against 14).

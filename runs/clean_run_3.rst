@@ -1,12 +1,18 @@
-Release run 1.1: clock input buffers and strict-antenna diodes
-===============================================================
+Release run 1.1: the array's clock input buffer, and three column builds
+=========================================================================
 
 Release 1.0 (runs/clean_run_2.rst) left two items in ``signoff/pending``:
 seven clock pins over the SDC's 0.3 ns clock-path limit at slow
 (``make clock-slew``) and 36 gates above the allowed ratio of 220 under the
 stricter reading of the kit's antenna deck (``make antenna-strict``). This
-record gives their causes, the changes made for them, the trials, the build
-that failed, and the run of the release commit.
+record gives their causes, the changes made for them, the trials, the three
+builds that did not end, and the run of the release commit.
+
+- The array's changes are in that commit.
+- The column's changes were taken back out, for lack of time for a fourth
+  column build and its sign-off. The release run's column is release 1.0's,
+  to the byte: its stage inputs are identical, and its databases were
+  reused.
 
 Causes read on the release 1.0 layout
 -------------------------------------
@@ -40,6 +46,11 @@ Causes read on the release 1.0 layout
 
 Changes
 -------
+
+The release commit keeps the array's three changes (the input buffer, the
+named budget ends and the ECO guard). The column's changes, and the second
+repair at global route, were taken out again. The commits that made them
+hold them, with the reasons below.
 
 - **Column clock input buffer** (flow/column/clock.tcl).
   - After the tree is built, a ``sg13g2_buf_16`` takes the pin's two loads.
@@ -77,8 +88,8 @@ Changes
     on one with them.
   - That repair now only sizes cells and swaps pins. On release 1.0 it
     inserted no buffer at either level.
-- **ECO sizing leaves kept cells alone** (flow/column/eco.tcl,
-  flow/array/eco.tcl). The ECO rounds now skip cells kept from repair, as
+- **ECO sizing leaves kept cells alone** (flow/array/eco.tcl, and
+  flow/column/eco.tcl until it was taken out). The ECO rounds now skip cells kept from repair, as
   the last round already did.
 
 Trials outside make
@@ -193,3 +204,185 @@ last round). Started at 08:52 UTC.
     the gate's ``sg13g2_slgcp_1`` output drove 300 um of wire.
 - The column's clock is therefore buffered after its tree is built
   (3d2a825), and the trees are those of 1.0.
+
+**Clean clone of 3d2a825** (the column's clock input buffer after the tree,
+with the diodes at the clock step). Started at 12:11 UTC.
+
+- The clock step gave the trial's figures. It put the buffer at
+  (125.3, 210.6) um, with slow WNS -0.208 ns.
+- Global route had no overflow: 0 on every layer, routed slow WNS
+  -0.896 ns.
+- The first round of the leaf balance added 311 buffers. The incremental
+  route after it then stopped::
+
+     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+- The cause was not read: neither the congestion map nor the placement of
+  the balance buffers and the 431 diodes was looked at.
+- On b9efe33 the same step, with the same diodes, had passed with 355
+  balance buffers. A build without the diodes (five-buffer arm, outside
+  make) stopped the same way after 445.
+
+Release run 1.1
+---------------
+
+``make signoff`` started at 12:38 UTC on a clone of commit ``5574fec``, with
+the specification's lock beside it. The build folder was a copy of release
+1.0's, without its sign-off, own-check, hand-off and array folders.
+
+- **Column.** Its stage inputs are byte-identical to 1.0's. Every stamp
+  matched, and no column stage ran.
+- **Column sign-off.** It reran, and its figures equal 1.0's, all but the
+  simulation time::
+
+     SIGNOFF PASS column: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+- **Array.** It went from synthesis to GDS in 41 minutes (12:38 to 13:18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slow WNS / TNS (ns)
+     - Fast hold (ns)
+   * - Global placement (792 boundary buffers)
+     - +0.161 / 0
+     - -0.401
+   * - Placed
+     - +0.176 / 0
+     - -0.178
+   * - Clock tree: input buffer, register root at (1435.0, 213.3) um behind
+       4 branch buffers, 11 delay buffers (1.0: 14)
+     - -0.106 / -0.82
+     - +0.047
+   * - Global route, repaired
+     - +0.577 / 0
+     - +0.055
+   * - Detailed route, extracted
+     - +0.178 / 0
+     - +0.059
+   * - Repair after extraction, extracted
+     - +0.585 / 0
+     - +0.059
+   * - Final (flow's extraction)
+     - +0.585 / 0
+     - +0.046
+
+The column pins arrive at 1.855 to 1.868 ns at slow on the clock step's
+estimate, with a spread of 0.012 ns. On 1.0 they arrived at 2.096 to
+2.108 ns. The array's sign-off run ended::
+
+   SIGNOFF PASS array: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Setup slack, func, slow
+     - +0.717 ns
+     - +0.297 ns
+   * - Hold slack, fast
+     - +0.061 ns
+     - +0.106 ns
+   * - Shift setup, slow
+     - +6.938 ns
+     - +6.945 ns
+   * - Placed cells (top)
+     - 13,761
+     - 13,789
+   * - Mean clock arrival at the port registers, slow
+     - ``core_clk`` 3.473 ns, ``reg_clk`` 0.409 ns
+     - 3.652 ns, 0.416 ns
+   * - Static IR drop
+     - 0.128%
+     - 0.126%
+   * - Power on the workload, typical
+     - 129.3 mW
+     - 129.2 mW
+   * - Coverage, lines and branches
+     - 97.9% and 96.1%
+     - 97.9% and 96.1%
+   * - Mutants, all and control
+     - 29 of 30 and 18 of 20
+     - 29 of 30 and 18 of 20
+   * - DRC, LVS
+     - clean
+     - clean
+
+``make antenna-strict`` on the array's GDS (24.7 minutes) found 40 gates
+above the allowed ratio of 220, worst 273.7 (``Ant.b``): 12 in the column
+cell and 28 in the array. Release 1.0 had 36 gates, worst 264.4, with the
+same column.
+
+Own checks
+~~~~~~~~~~
+
+``make -k own-checks`` followed the array's sign-off in the same
+``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Release 1.0
+   * - Flat timing, func
+     - setup +0.501 ns at slow, hold +0.030 ns at fast (PASS)
+     - +0.153 ns, +0.030 ns
+   * - Flat timing, shift
+     - setup +6.925 ns at slow, hold +0.030 ns at fast (PASS)
+     - +6.933 ns, +0.030 ns
+   * - Per-port table
+     - func 41 of 41 rows, shift 33 of 33 (PASS); worst lane
+       feedthrough 1.261 ns against 1.40 ns (doc/port_table.rst)
+     - 41 of 41, 33 of 33
+   * - Clock tree at slow
+     - 3.763 ns over both levels, skew 0.327 ns; column 1.895 to 1.900 ns,
+       skew 0.238 ns; array pin to the column pins 1.865 ns, spread
+       0.086 ns (PASS)
+     - 4.039 ns, 0.300 ns; 1.895 ns, 0.238 ns; 2.144 ns, 0.062 ns
+   * - Clock tree at fast
+     - 1.737 ns, skew 0.199 ns, spread 0.046 ns (PASS)
+     - 1.780 ns, 0.179 ns
+   * - Clock slew, func and shift
+     - FAIL at slow: 4 pins, ``u_column_{0,1,2,3}/clkbuf_0_core_clk/A`` at
+       0.301, 0.301, 0.314 and 0.311 ns; worst 0.258 ns at typical and
+       0.218 ns at fast (PASS)
+     - 7 pins at slow, the array's pin and two buffers at 0.478 to
+       0.519 ns among them
+   * - TopMetal2 spacing (TM2.bR)
+     - no TopMetal2 line over 5 um wide (PASS)
+     - the same
+   * - Summed static IR drop
+     - 1.02 mV on ``VDD`` and 1.48 mV on ``VSS``, 0.12% (PASS)
+     - the same
+   * - Scan shift
+     - 8 column chains and 9 array chains shift (PASS)
+     - the same
+   * - Four-state reset
+     - no control output unknown after reset (PASS)
+     - the same
+
+``make signoff`` exited 2 after 6,289 s (12:38 to 14:22 UTC). The one failed
+part was ``clock-slew``.
+
+What stays open
+---------------
+
+- ``clock_slew``: four column pins at slow, 0.301 to 0.314 ns against
+  0.3 ns.
+  - The slew at ``u_column_2`` and ``u_column_3`` rose from 0.302 to 0.314
+    and 0.311 ns. The array's trunk leaves for those two columns now route
+    differently, and the spread of the column pins went from 0.062 to
+    0.086 ns. The routes were not read.
+  - The column's own fix needs a column build that ends. Each of the three
+    column builds above was stopped by a cause of its own.
+- ``antenna_strict``: 40 gates, worst 273.7.
+  - The diodes that cleared the markers on the d978c45 build are in its
+    commit, and were taken out with the column's other changes.
+  - They have not yet been carried through a column build that signs off.
+
+``make -j4 handoff`` followed, took 284 s, and every view read back
+(exit 0).

@@ -388,3 +388,83 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - -
      - clean_run_2
+   * - Build of d978c45 (arm, last-round diodes), make signoff
+     - column
+     - signoff (FAIL: electrical, 20 SRAM input slews)
+     - +0.055
+     - -
+     - +0.040
+     - 0
+     - 0
+     - -
+     - clean_run_3
+   * - Build of d978c45, make antenna-strict and make clock-slew
+     - both
+     - final (antenna PASS, 2 markers at 204.8; clock slew FAIL, 292 pins in the columns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_3
+   * - Build of b9efe33 (arm, diodes at the clock step)
+     - column
+     - second ECO round (stopped: ODB-0368 on a kept port buffer)
+     - -0.613
+     - -1.05
+     - +0.021
+     - 0
+     - -
+     - -
+     - clean_run_3
+   * - Build of 3d2a825 (input buffer after the tree, diodes at the clock step)
+     - column
+     - global route leaf balance (stopped: GRT-0232)
+     - -0.896
+     - -30.37
+     - -0.077
+     - 0
+     - -
+     - -
+     - clean_run_3
+   * - Release run 1.1 (5574fec, column of release 1.0)
+     - column
+     - signoff (PASS, 29 checks)
+     - +0.019
+     - -
+     - +0.054
+     - 0
+     - 0
+     - -
+     - clean_run_3
+   * - Release run 1.1
+     - array
+     - signoff (PASS, 30 checks)
+     - +0.717
+     - -
+     - +0.061
+     - 0
+     - 0
+     - -
+     - clean_run_3
+   * - Release run 1.1, own checks
+     - both
+     - final (clock-slew FAIL: 4 column pins at 0.301 to 0.314 ns; every other check PASS)
+     - +0.501
+     - 0
+     - +0.030
+     - -
+     - -
+     - -
+     - clean_run_3
+   * - Release run 1.1, make antenna-strict
+     - array GDS
+     - final (FAIL: 40 gates over the ratio of 220, worst 273.7)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_3

@@ -4,20 +4,20 @@ array,bench_dpu_count,4
 array,bench_macs_per_cycle,16
 array,bench_samples_in_per_cycle,1
 array,bench_samples_out_per_cycle,1
-array,cell_area_um2,248696
+array,cell_area_um2,252378
 array,core_area_um2,5.88083e+06
 array,die_area_um2,5.97473e+06
 array,excepted_endpoints,344
 array,exceptions,16
-array,hold_slack_ns,0.106319
+array,hold_slack_ns,0.061085
 array,macs_per_cycle_margin,0
 array,max_delays_ns,8.7
 array,period_ns,8.7
-array,power_mw,129.219
-array,setup_slack_ns,0.296814
+array,power_mw,129.349
+array,setup_slack_ns,0.716876
 array,synth_cells,7426
 array,timed_endpoints,10628
-array,wire_length_um,1.36852e+06
+array,wire_length_um,1.38741e+06
 column,bench_cycles,3447
 column,bench_dpu_count,4
 column,bench_macs_per_cycle,16

@@ -18,46 +18,58 @@ and its operand bank pair at the southeast, the sample buffers and the program
 memory along the south edge, and the keep-out at the southeast corner. The
 column alone is in `doc/column_layout.png`.
 
-**Release 1.0 is commit `26556c3`, and the design is not signed off.** From
-a clean clone of that commit with an empty build folder, one `make signoff`
-(runs/clean_run_2.rst) built both levels from the RTL and ended in
-`SIGNOFF PASS` at both: the column with 29 checks, the array with 30, `equiv`,
-`rtl`, DRC, LVS, `slack`, `electrical`, IR and `levels` among them. Every own
-check that the commit had passed (flat timing in both modes at slow and fast,
-the per-port table in both modes, the clock tree over both levels, the summed
-IR drop, TopMetal2 spacing, the scan shift and the four-state reset), and
-`make -j4 handoff` then built and read back every view. `signoff run
---release` passed on both levels. Two items stand, both in `signoff/pending`:
+**Release 1.1 is commit `5574fec`, and the design is not signed off.**
 
-- **Clock-path slew (`clock_slew`).** The requirements ask the project to
-  measure the slew at every pin of the clock tree against the SDC's
-  clock-path limit (0.3 ns) and to fail `make signoff` where one is over. The
-  release commit had no such check; it was added afterwards (`make
-  clock-slew`, part of `make own-checks`) and, on the release run's layout,
-  finds 7 pins over at slow in both modes (1 at typical, none at fast): the
-  array's clock port and the first two buffers behind it at 0.478 to
-  0.519 ns, where the port's modelled `sg13g2_buf_4` drives wire to a buffer
-  253 um above the pin and to another 835 um west of it, and the four
-  columns' root clock buffer inputs at 0.301 to 0.302 ns.
-  The fix, a clock input buffer at the array's pin and a root buffer at the
-  column's pin, rebuilds both levels.
-- **Strict antenna deck (`antenna_strict`).** `make antenna-strict`, which is
-  not part of `make signoff`, finds 36 gates above the allowed ratio of 220
-  (worst 264.4) on the release run's GDS, 12 in the column and 24 in the
-  array. Sign-off's antenna check and the kit's deck pass.
+Release 1.0 (commit `26556c3`) was built from a clean clone with an empty
+build folder by one `make signoff` (runs/clean_run_2.rst), and it ended in
+`SIGNOFF PASS` at both levels. Two items stood after it in `signoff/pending`,
+the clock-path slew and the strict antenna deck.
 
-The commits after `26556c3` add the clock-slew check, the run's records and
-the documents, and correct a comment in `flow/array/eco.tcl`; for that
-comment a `make` reruns the array's ECO rounds, with the same script
-otherwise.
+Release 1.1 (runs/clean_run_3.rst) changes the array only:
 
-The release run differs from the fourth pass (runs/fourth_pass.rst) only in
-the array: its clock step now gates only the first column's scan inputs, as
-the RTL ties them low (8 gates, where the boundary buffers had made it gate
-the 24 chain links between columns as well), and every column output that the
-array loads now has its boundary buffer (249 had been left out by a name
-lookup that matched nothing). The column is the fourth pass's, to the
-netlist.
+- a clock input buffer at the array's `core_clk` pin, from which the trunk
+  and a buffered branch to the register root start;
+- bounds on the array's side of each column output that name their ends;
+- ECO rounds that leave cells kept from repair alone.
+
+Its `make signoff` ran on a clone of `5574fec` in which the column's build
+folder was release 1.0's. The column's stage inputs are identical to the
+byte, so only its sign-off reran. The array was built from synthesis.
+Both levels ended in `SIGNOFF PASS`: the column with 29 checks, as on 1.0,
+and the array with 30. Every own check passed but `clock-slew`, so `make
+signoff` exited 2. `make -j4 handoff` then built and read back every view.
+The commits after `5574fec` add the run's records and documents only.
+
+Three column builds with changes for the two items did not end. The
+release run's record gives what each found.
+
+Two items stand, both in `signoff/pending`:
+
+- **Clock-path slew (`clock_slew`).** `make clock-slew` measures every pin
+  of the clock tree over both levels against the SDC's 0.3 ns clock-path
+  limit.
+  - Release 1.1 has 4 pins over at slow, in both modes: the four columns'
+    macro tree root inputs, at 0.301 to 0.314 ns. None is over at typical or
+    fast.
+  - The array's own pins, which were at 0.478 to 0.519 ns on 1.0, are now
+    all under the limit.
+  - What stands is inside the column. Its `core_clk` pin drives about
+    1 mm of wire to the root of its macro tree.
+  - Three attempts to buffer that wire are in the record, each stopped by
+    a cause of its own: an arm of buffers ahead of the tree, a buffer
+    halfway after the tree, and a buffer where the register branch leaves
+    the way.
+- **Strict antenna deck (`antenna_strict`).** `make antenna-strict` is not
+  part of `make signoff`.
+  - On the release 1.1 GDS it finds 40 gates above the allowed ratio of 220
+    (worst 273.7): 12 in the column and 28 in the array. Release 1.0 had 36
+    gates, worst 264.4.
+  - The markers are at SRAM inputs and at gates behind the column's south
+    pins.
+  - Diodes beside those gates and pins cleared every marker above 220 on
+    a build whose column then failed `electrical`. The record gives that
+    build and the cause.
+  - Sign-off's antenna check and the kit's deck pass.
 
 **RTL freeze** is declared at commit `cb3720f` (the column and array RTL at
 full size). From freeze on, coverage runs in CI, and an RTL change needs a
@@ -71,32 +83,33 @@ freeze, each for a failing check of the second pass:
 
 ## Targets and results
 
-A run named "release run" is the release run of commit `26556c3`
-(runs/clean_run_2.rst); its sign-off figures are those in `runs/signoff.csv`.
+A run named "release run" is the release 1.1 run of commit `5574fec`
+(runs/clean_run_3.rst). Its column is release 1.0's, whose build and figures it
+repeats. Its sign-off figures are those in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run, release run) |
 | DPU cells per column | 4 (3 to 5 accepted) | 4 | first synthesis |
 | Column cells | about 16,500 (corrected plan in the specification) | 20,754 at synthesis, 28,647 placed | column signoff run and `make cell-kinds`, release run |
-| Array top cells (own) | about 14,000 (corrected plan in the specification) | 7,426 at synthesis, 13,789 placed | array signoff run and `make cell-kinds`, release run |
+| Array top cells (own) | about 14,000 (corrected plan in the specification) | 7,426 at synthesis, 13,761 placed | array signoff run and `make cell-kinds`, release run |
 | Column outline | about 1:2.5 at 52%, die at most 1,150,000 um2 | 678.24 x 1,680 um (1:2.48), 1,139,443 um2 | column signoff run, release run |
 | Die outline | about 1.3:1 at 50%, at most 6,020,000 um2 | 2,812.96 x 2,124 um (1.32:1), 5,974,727 um2 | array signoff run, release run |
 | Channels between columns | at most 20 um | 19.7 um | array floorplan check |
 | Column setup, slow, extracted | met | +0.019 ns | column signoff run, release run |
 | Column hold, fast, extracted | met | +0.054 ns | column signoff run, release run |
-| Array setup and hold, extracted (columns by their views) | met | setup +0.297 ns at slow, hold +0.106 ns at fast | array signoff run, release run |
+| Array setup and hold, extracted (columns by their views) | met | setup +0.717 ns at slow, hold +0.061 ns at fast | array signoff run, release run |
 | Column insertion delay and skew | at most 2.3 ns and 0.25 ns | 2.088 ns mean and 0.237 ns at slow | column signoff run, release run |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 4.039 ns and 0.300 ns at slow | own checks, release run |
-| Clock-path slew, every clock tree pin over both levels | at most 0.3 ns (SDC) | 0.519 ns at slow, 7 pins over (0.335 ns and 1 pin at typical, 0.229 ns at fast) | `make clock-slew` on the release run's layout, after the run |
-| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.153 ns at slow, hold +0.030 ns at fast; shift setup +6.933 ns, hold +0.030 ns | own checks, release run |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 3.763 ns and 0.327 ns at slow | own checks, release run |
+| Clock-path slew, every clock tree pin over both levels | at most 0.3 ns (SDC) | 0.314 ns at slow, 4 pins over, all at the columns' macro tree roots; none over at typical, 0.218 ns at fast | own checks, release run |
+| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.501 ns at slow, hold +0.030 ns at fast; shift setup +6.925 ns, hold +0.030 ns | own checks, release run |
 | Column port budgets in context | every port within its budget | func 41 of 41 rows, shift 33 of 33 (doc/port_table.rst) | own checks, release run |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | own checks, release run |
-| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.107%, array 0.126%, summed 0.12% (VSS) | signoff runs and own checks, release run |
+| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.107%, array 0.128%, summed 0.12% (VSS) | signoff runs and own checks, release run |
 | Coverage | 90% of lines and branches | column 100% and 99.0%, array 97.9% and 96.1% | signoff runs, release run |
 | Mutants | 26 of 30, 14 of 20 in control | column 30 and 19, array 29 and 18 | signoff runs, release run |
 | DRC and LVS | clean | column clean, array clean | signoff runs, release run |
-| Power on the workload | (none given) | array 129.2 mW with its four columns, one column 24.98 mW, at typical | signoff runs, release run |
+| Power on the workload | (none given) | array 129.3 mW with its four columns, one column 24.98 mW, at typical | signoff runs, release run |
 
 The run records are in `runs/`, each with the commit that adds it.
 `runs/signoff.csv` holds the figures of the last recorded full run of each
@@ -142,7 +155,7 @@ and Liberty by OpenROAD, each SDC by OpenSTA on the netlist and SPEF, where no
 object may be unmatched, `check_setup` must be clean and every port must keep
 the slack that it has on the layout, and the GDS by KLayout. `make
 handoff-bad` shows each read-back failing on a bad input. In the release run,
-`make -j4 handoff` took 279 seconds, and every read-back passed. `make own-checks`
+`make -j4 handoff` took 284 seconds, and every read-back passed. `make own-checks`
 runs the project's own checks (flat timing, the per-port table in both modes, the clock tree
 over both levels, the slew at every clock tree pin in each mode and corner, TopMetal2 spacing, the summed IR drop, the scan shift and
 the four-state reset simulations), and `make own-checks-bad` shows each of
