@@ -136,7 +136,7 @@ from an abstract of the placed column (without the column's timing views),
 each of the two floorplan checks on a wrong setting, which must fail, the
 queue proof and its refusal, and `signoff run --early` on the placed column
 and the synthesized array. A clean-clone dry run with an empty HOME and
-`CI=true` took 17.9 minutes on commit `26556c3`, beside the release run.
+`CI=true` took 16.9 minutes on commit `94c79ba`.
 
 `make layout` takes both levels to GDS, and `make views-column` writes the
 column's abstract and its Liberty at slow, typical and fast.
