@@ -71,7 +71,12 @@ switch $step {
         repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_gate_cloning
         puts "route: [remove_buffer_chains 4] buffers in chains removed"
         estimate_parasitics -global_routing
-        repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+        # The chains are cut out by odb, behind the resizer's back, and the rebuffering of the next
+        # repair then stopped with SIGSEGV (rsz::Rebuffer::rebufferPin into
+        # sta::Sta::vertexWorstSlackPath), on the build of b9efe33 and with the column constraint
+        # set's sg13g2_buf_16 clock driver, so this repair sizes and swaps only.
+        repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal \
+            -skip_buffering
         puts "route: [remove_buffer_chains 4] buffers in chains removed after the second repair"
         repair_timing -hold -hold_margin $route_hold_margin
         reroute_changes
