@@ -20,12 +20,22 @@ set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # An incremental routing round: cells that repair or balancing added are legalized and their nets routed.
+# The incremental router has no rip-up of other nets. After the hold buffers at global routing on
+# the build of 3547c5d it stopped with overflow (GRT-0116), where the full route of the same
+# design, 14 s, had none, so overflow left by the incremental round gets a full route of every
+# net, with the congestion iterations and report of the first.
 proc reroute_changes {} {
+    global reports
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental
+    if {[catch {global_route -end_incremental} message]} {
+        puts "route: incremental routing left overflow ($message), so every net is routed again"
+        incr ::full_reroutes
+        global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_$::full_reroutes.rpt -verbose
+    }
     estimate_parasitics -global_routing
 }
+set full_reroutes 0
 
 switch $step {
     global {
