@@ -244,7 +244,39 @@ proc macro_input_diodes {prefix halo} {
     return $count
 }
 
-# a diode beside every gate that an input port other than a clock drives
+# Where a diode stands beside its gate in the same row, the router can join it across the row on
+# Metal3, above the Metal2 wire that the strict reading charges to the gate: on release 1.2 the
+# Metal2 wire of xb_rdata[17] ran 100 um from the pin to the gate of hold14523, and its diode,
+# 1.44 um away in the row, joined only by a Metal3 jumper (273.9 against 220 in u_column_3). The
+# diode therefore goes on the wire's own line: in the row next to the gate on the pin's side,
+# with its pin under the gate's pin, or, for a pin beside the gate's row, next to the gate on
+# the pin's side. The legalizer moves it to the nearest free site.
+proc diode_toward_pin {iterm bterm} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set offset [[$diode findMTerm A] getBBox]
+    set offset_x [expr {([$offset xMin] + [$offset xMax]) / 2}]
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    if {abs($pin_y - $gate_y) >= abs($pin_x - $gate_x)} {
+        set x [expr {$gate_x - $offset_x}]
+        set y [expr {$pin_y < $gate_y ? $y - [$master getHeight] : $y + [$master getHeight]}]
+    } elseif {$pin_x < $gate_x} {
+        set x [expr {$x - [$diode getWidth]}]
+    } else {
+        set x [expr {$x + [$master getWidth]}]
+    }
+    return [list $x $y]
+}
+
+# a diode on the wire's line next to every gate that an input port other than a clock drives
 proc port_load_diodes {prefix} {
     set block [ord::get_db_block]
     set clock_ports {}
@@ -261,7 +293,7 @@ proc port_load_diodes {prefix} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
             if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-            lassign [[$iterm getInst] getLocation] x y
+            lassign [diode_toward_pin $iterm $bterm] x y
             place_diode ${prefix}_$count $x $y $net
             incr count
         }
