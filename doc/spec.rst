@@ -1168,16 +1168,20 @@ cell and the load of every pin are known before either level is built.
      - the tree's own buffers meet it at slow, and sign-off holds clock
        pins to 150 ps at typical
 
-The clock pin has a ``sg13g2_buf_16`` driver without an input transition:
-in context, a ``sg13g2_buf_16`` of the array's clock trunk drives each
+The clock pin keeps a ``sg13g2_buf_4`` driver without an input transition,
+and sign-off holds the column to it: its ``sdc`` check allows a port driver
+of drive 8 at most, and a named entry can only tighten the one for every
+port. In context a ``sg13g2_buf_16`` of the array's clock trunk drives each
 column's ``core_clk`` pin from the trunk's spine, 25 um below the pin row
-(section Clock structure). Release 1.2 gave the clock pin a
-``sg13g2_buf_4``. A probe in ``sta`` of that release's column alone, with
-sign-off's slow parasitics, read its registers' spread as 0.236 ns with that
-driver and 0.252 ns with a ``sg13g2_buf_16``, which is the figure that
-``make clock-tree`` read in context. The column's tree balance works on the
-constraint set's driver, so it left the spread that the array sees above
-the column's 0.25 ns share.
+(section Clock structure). A probe in ``sta`` of release 1.2's column
+alone, with sign-off's slow parasitics, read its registers' spread as
+0.236 ns with the ``sg13g2_buf_4`` and 0.252 ns with a ``sg13g2_buf_16``,
+which is the figure that ``make clock-tree`` read in context. The column's
+tree balance works on the constraint set's driver, so it had left the spread
+that the array sees above the column's 0.25 ns share. The column's flow
+therefore names the in-context cell (``column_clock_driver`` in its setup),
+which the constraint set gives the clock pin in the flow's sessions only;
+sign-off, the views and the own checks do not read it.
 
 The column's timing views are written without drivers, because the model
 would add the driver's delay to every arc. On a lane, the port buffers at both

@@ -2,6 +2,10 @@ set design cgra_column
 set build [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]/column
 set reports $build/reports
 set sdc_files {constraints/column_func.sdc}
+# The flow times the clock pin with the driver that it has in context, a sg13g2_buf_16 of the
+# array's clock trunk, so that the tree is balanced on the spread that the array gives it;
+# sign-off reads the constraint set's sg13g2_buf_4 (specification, section Boundary conditions).
+set ::column_clock_driver sg13g2_buf_16
 set corners {slow fast}
 
 # floorplan
