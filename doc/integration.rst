@@ -15,13 +15,12 @@ a layout names the run that gave it. The third pass had the column at
 720 x 1,580 um and the die at 2,980 x 1,998 um. The present design, first built in
 the fourth pass, turns the column's context memory (R90), which gives a
 678.24 x 1,680 um column and a 2,812.96 x 2,124 um die. The release run is
-that of release 1.2 (run record Release run 1.2: the column's clock input
-wire and strict-antenna diodes), built from a clean checkout with an empty
-build folder. Both levels pass sign-off. Two items stand in
-``signoff/pending``. Each column's registers spread over 0.252 ns in context
-at slow, against the column's 0.25 ns share of the clock budget (section
-Clocks). The project's stricter antenna deck finds 4 gates above its allowed
-ratio, in one hold buffer inside two of the columns.
+that of release 1.3 (run record Release run 1.3: the column's clock balance
+in context and the diodes on the wire's line), built from a clean checkout
+with an empty build folder. Both levels pass sign-off, and every own check passes. ``signoff/pending`` is empty: each column's
+registers spread over 0.206 ns in context at slow, within the column's
+0.25 ns share of the clock budget (section Clocks), and the project's
+stricter antenna deck finds no gate above its allowed ratio.
 
 Outline
 -------
@@ -204,15 +203,15 @@ budget on top of the 3%.
    * - Column, worst rail
      - 1.5%
      - 0.062% (column signoff run)
-     - 0.107% (column signoff run, release run)
+     - 0.068% (column signoff run, release run)
    * - Array, worst rail
      - 1.5%
      - 0.063% (array signoff run)
-     - 0.128% (array signoff run, release run)
+     - 0.125% (array signoff run, release run)
    * - Summed at the column pins
      - 3%
      - 0.08%, 0.92 mV on ``VDD`` and 0.78 mV on ``VSS`` (own checks)
-     - 0.12%, 1.02 mV on ``VDD`` and 1.48 mV on ``VSS`` (own checks, release run)
+     - 0.08%, 1.01 mV on ``VDD`` and 0.94 mV on ``VSS`` (own checks, release run)
 
 Clocks
 ------
@@ -262,31 +261,33 @@ with SRAM clock pins counted for insertion and not for skew.
      - 5.1 ns
      - 4.036 ns
      - 1.763 ns
-     - 3.759 ns
-     - 1.716 ns
+     - 3.720 ns
+     - 1.714 ns
    * - Skew over both levels
      - 0.6 ns
      - 0.260 ns
      - 0.128 ns
-     - 0.303 ns
-     - 0.179 ns
+     - 0.272 ns
+     - 0.164 ns
    * - Skew inside each column, from its pin
      - 0.25 ns
      - (not listed)
      - (not listed)
-     - 0.252 ns (over)
-     - 0.145 ns
+     - 0.206 ns
+     - 0.133 ns
 
 The figures are from the own clock-tree check of each pass (run records Own
-checks on the final layout, third pass, and Release run 1.2: the column's
-clock input wire and strict-antenna diodes). Sign-off's clock check of the
-array signoff run, third pass, gives the mean arrival at the port registers
-as 3.714 ns for ``core_clk`` and 0.456 ns for ``reg_clk`` at slow. For the
-release run they are 3.469 ns and 0.409 ns (array signoff run, release
-run). The column's skew in context is over its share at slow
-(signoff/pending, ``clock_tree``); two registers in different columns still
-differ by at most 0.252 + 0.040 = 0.292 ns, within the 0.35 ns that the
-window budget takes.
+checks on the final layout, third pass, and Release run 1.3: the column's
+clock balance in context and the diodes on the wire's line). Sign-off's
+clock check of the array signoff run, third pass, gives the mean arrival at
+the port registers as 3.714 ns for ``core_clk`` and 0.456 ns for
+``reg_clk`` at slow. For the release run they are 3.463 ns and 0.411 ns
+(array signoff run, release run). Each column's tree is balanced by its
+flow with the ``sg13g2_buf_16`` of the array's trunk on its ``core_clk``
+pin, the driver that it has here, while its sign-off and its views keep
+the specification's ``sg13g2_buf_4`` (specification, section Boundary
+conditions). Release 1.2's column, balanced with the ``sg13g2_buf_4``, spread
+its registers over 0.252 ns here, against 0.226 ns alone.
 
 The constraints limit the slew on clock paths to 0.3 ns. The array's
 ``core_clk`` pin drives only a ``sg13g2_buf_16`` beside the pin, from which
@@ -298,8 +299,8 @@ routed with a rule of 0.6 um width, three times the minimum, since at the
 minimum width its wire alone took the root's input to 0.301 to 0.314 ns on
 release 1.1. On the release run's layout the own clock-slew check finds no
 clock pin over the limit in either mode at any corner: the worst is a
-column's macro tree root input at 0.279 ns at slow, 0.227 ns at typical and
-0.191 ns at fast.
+column's macro tree root input at 0.286 ns at slow, 0.233 ns at typical and
+0.197 ns at fast.
 
 Resets
 ------

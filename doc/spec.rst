@@ -776,6 +776,13 @@ each pin. The array delays its own registers to the columns' mean internal
 latency. SRAM clock pins may arrive early to give the read paths room, and they
 stay inside the insertion bound.
 
+Each column's flow balances its tree on the routed estimate and again in its
+ECO rounds on the extracted wires, timed with the in-context driver on its
+``core_clk`` pin (section Boundary conditions). A leaf whose mean arrival
+lies more than 0.10 ns (routed estimate) or 0.16 ns (ECO rounds) below the
+98th percentile of the leaf means gets a buffer, and in the ECO rounds a leaf that its balance buffer took
+more than 0.05 ns above that percentile loses the buffer.
+
 Scan
 ~~~~
 
@@ -954,13 +961,13 @@ A count is of placed standard cells without fill, antenna diodes included.
      - 20,754
      - 7,224
      - 27,978
-     - 28,915 (release 1.2 run, with 432 strict-antenna diodes; 28,647 on the fourth pass and releases 1.0 and 1.1)
+     - 28,777 (release 1.3 run, with 432 strict-antenna diodes; 28,915 on release 1.2, 28,647 on the fourth pass and releases 1.0 and 1.1)
    * - Array top's own cells
      - 14,000
      - 7,426
      - 5,186
      - 12,612
-     - 13,777 (release 1.2 run; 13,761 on release 1.1, 13,789 on release 1.0, 13,575 on the fourth pass, whose layout lacked 249 boundary buffers)
+     - 13,787 (release 1.3 run; 13,777 on release 1.2, 13,761 on release 1.1, 13,789 on release 1.0, 13,575 on the fourth pass, whose layout lacked 249 boundary buffers)
 
 ``DPU_COUNT`` stays at 4. The throughput of 16 multiply-accumulates and one
 sample in and out per cycle needs four DPUs in each of the four columns, and 3

@@ -406,3 +406,70 @@ SRAM inputs and the gates behind input pins (140 and 292), and the router's
 own repair then needed 134 against 369. The column's clock tree gained 90
 cells: the routed leaf balance put in 396 buffers (1.0: 366), and the ECO
 rounds' leaf trim 122.
+
+Release run 1.3
+---------------
+
+``make cell-kinds`` on the release 1.3 run's databases (runs/clean_run_5.rst),
+against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Column, 1.2
+     - Column, 1.3
+     - Array top, 1.2
+     - Array top, 1.3
+   * - Port buffers
+     - 433
+     - 433
+     - 945
+     - 945
+   * - Scan
+     - 17
+     - 17
+     - 19
+     - 19
+   * - Clock tree
+     - 1,074
+     - 961
+     - 471
+     - 472
+   * - Hold buffers
+     - 373
+     - 360
+     - 41
+     - 38
+   * - Design repair
+     - 4,083
+     - 4,081
+     - 2,205
+     - 2,219
+   * - Timing repair
+     - 141
+     - 121
+     - 25
+     - 25
+   * - Tie cells
+     - 1,476
+     - 1,476
+     - 1,786
+     - 1,786
+   * - Antenna diodes
+     - 566
+     - 576
+     - 861
+     - 859
+   * - Logic total
+     - 28,915
+     - 28,777
+     - 13,777
+     - 13,787
+
+The column's clock tree has 113 cells fewer than on release 1.2: with the
+in-context driver the routed leaf balance put in 339 buffers (1.2: 396),
+and the ECO rounds' leaf trim 67 (1.2: 122), and it took off one balance
+buffer. The antenna diodes hold the same 432 that global routing puts
+beside the SRAM inputs and the gates behind input pins, and the router's
+own repair then added 144 (1.2: 134).

@@ -538,3 +538,83 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - -
      - clean_run_4
+   * - Builds of bd29685 and 2279fb4 (clock driver in the constraint set)
+     - column
+     - global route (stopped: SIGSEGV in the second repair_timing)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - clean_run_5
+   * - Builds of 3547c5d (second repair without rebuffering)
+     - column
+     - global route (stopped: GRT-0116 after the hold repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_5
+   * - Build of b3099d0 (full route after overflow, diodes beside gates)
+     - column
+     - global route (stopped: GRT-0232 in the router's antenna repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_5
+   * - Build of 0387a03 (diodes on the wire's line)
+     - column
+     - final (stopped at sign-off; in-context skew 0.274 ns, probe)
+     - +0.001
+     - 0
+     - +0.045
+     - 0
+     - -
+     - 704,232
+     - clean_run_5
+   * - Release run 1.3 (3944864, clean clone, empty build folder)
+     - column
+     - signoff (PASS, 29 checks)
+     - +0.041
+     - -
+     - +0.069
+     - 0
+     - 0
+     - -
+     - clean_run_5
+   * - Release run 1.3
+     - array
+     - signoff (PASS, 30 checks)
+     - +0.696
+     - -
+     - +0.063
+     - 0
+     - 0
+     - -
+     - clean_run_5
+   * - Release run 1.3, own checks
+     - both
+     - final (every check PASS; column skew in context 0.206 ns at slow)
+     - +0.456
+     - 0
+     - +0.042
+     - -
+     - -
+     - -
+     - clean_run_5
+   * - Release run 1.3, make antenna-strict
+     - array GDS
+     - final (PASS: no marker above the ratio of 220)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_5
