@@ -373,6 +373,87 @@ class ArrayState:
                     return True
         return False
 
+    def issue_cycles(self, column, context, samples=(), cycles=0):
+        """Groups of one column's context, op by op, from the first op after the switch.
+
+        A stream context issues with the write of each sample, a free-run one in each
+        of `cycles` cycles. Operands come from zero, imm and the register files only.
+        """
+        rf = self.rf[column]
+        write_pointer = self.write_pointer[column]
+        if write_pointer is None:
+            raise ValueError("write pointer not known")
+        if context.stream and context.rf_wmode != 1:
+            raise ValueError("stream issue needs sample writes")
+        if not context.stream and context.rf_wmode == 1:
+            raise ValueError("sample write cycles are not modelled in free-run issue")
+        acc = list(self.acc[column])
+        out = list(self.out[column])
+        groups = []
+        writes = {}
+        start_pointer = write_pointer
+        issued = 0
+        steps = len(samples) if context.stream else cycles
+
+        def operand(dpu, select, phase, swapped):
+            if select == SEL_ZERO or select >= SEL_OUT + 4:
+                return 0
+            if select == SEL_IMM:
+                return s16(context.imm)
+            if not SEL_RF <= select < SEL_RF + 4:
+                raise ValueError(f"select {select} is not modelled cycle by cycle")
+            port = select - SEL_RF
+            if swapped and dpu.swap and phase % 2 == 1:
+                port ^= 2
+            address = context.dpus[port].rf_addr
+            if context.stream:
+                address = (start_pointer - (phase >> 1) + address) % 16
+            return s16(rf[port // 2][address])
+
+        for step in range(steps):
+            issue = not context.stream or step >= context.trigger
+            if issue:
+                phase = issued % context.length
+                if phase == 0:
+                    start_pointer = write_pointer
+
+                # the reads of an op see the files before this cycle's write
+                for index, dpu in enumerate(context.dpus):
+                    a = operand(dpu, dpu.opa, phase, True)
+                    b = operand(dpu, dpu.opb, phase, False)
+                    acc[index] = alu(dpu.op, a, b, acc[index], phase == 0)
+                if phase == context.length - 1:
+                    out = [output_value(value, context.shift) for value in acc]
+                    groups.append(out)
+                    if context.rf_wmode in (2, 3):
+                        writes[step + 6] = out
+                issued += 1
+
+            # sample write, or result write one cycle after the output registers update
+            if context.stream:
+                value = samples[step]
+                rf[0][write_pointer] = u16(value >> 16)
+                rf[1][write_pointer] = u16(value)
+                write_pointer = (write_pointer + 1) % 16
+            elif step in writes:
+                first = 0 if context.rf_wmode == 2 else 2
+                result = writes.pop(step)
+                rf[0][write_pointer] = u16(result[first])
+                rf[1][write_pointer] = u16(result[first + 1])
+                write_pointer = (write_pointer + 1) % 16
+
+        # the pipeline never freezes, so results still in flight are written after the last issue
+        for step in sorted(writes):
+            first = 0 if context.rf_wmode == 2 else 2
+            rf[0][write_pointer] = u16(writes[step][first])
+            rf[1][write_pointer] = u16(writes[step][first + 1])
+            write_pointer = (write_pointer + 1) % 16
+        self.write_pointer[column] = write_pointer
+        self.acc[column] = acc
+        self.out[column] = out
+        self.acc_known[column] = [True] * DPU_COUNT
+        return groups
+
 
 # stream workloads
 
