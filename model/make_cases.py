@@ -30,6 +30,8 @@ OP_WRITE_LATE = 0x0B
 OP_EXPECT_SAMPLE = 0x0C
 OP_OUTPUT_MODE = 0x0D
 
+OUT_FIRST = 4
+
 KIND_ALL = 0
 KIND_ANY = 1
 
@@ -1199,6 +1201,53 @@ def pass_case():
     return script.finish()
 
 
+def regfile_case():
+    script = Script()
+    imm = m.SEL_IMM
+
+    # results written back in free run, read in the cycle of their write
+    read_slots = (2, 4)
+    dpus = [m.Dpu(0, imm, m.SUB), m.Dpu(imm, imm, m.ADD),
+            m.Dpu(m.SEL_RF + 0, imm, m.MAC), m.Dpu(m.SEL_RF + 3, imm, m.MAC)]
+    m.set_read_addresses(dpus, [read_slots[0], 0, 0, read_slots[1]])
+    results = m.Context(dpus, imm=1, glen=3, rf_wmode=2, xb_send=1)
+    state = m.ArrayState()
+    groups = state.issue_cycles(0, results, cycles=8 * 10)
+    script.output_mode(OUT_FIRST)
+    for outputs in groups:
+        script.expect_sample(m.sample(outputs[1], outputs[0]))
+        script.expect_sample(m.sample(outputs[3], outputs[2]))
+    records = m.rec_rewrite(0x1, 1, results.words()) + m.rec_switch(0x1, [1, 0, 0, 0])
+    records += m.rec_stream(0, 1) + m.rec_wait(200) + m.rec_stream(0, 0) + m.rec_wait(48)
+    script.run_program(records + m.rec_halt())
+    script.delay(100)
+    script.read(m.REG_STATUS, 0, m.STATUS_OVERRUN | m.STATUS_BAD_RECORD)
+    script.ret()
+
+    # samples read in the cycle of their write, after a core reset
+    count = 48
+    samples = [m.sample(0x1111, 100 + 7 * index) for index in range(count)]
+    dpus = [m.Dpu(m.SEL_RF + 2, imm, m.MAC)] + [m.Dpu(0, 0, m.PASS) for _ in range(3)]
+    sender = m.Context(dpus, imm=1, glen=1, stream=1, rf_wmode=1, xb_send=1)
+    state = m.ArrayState()
+    groups = state.issue_cycles(0, sender, samples=samples)
+    assert groups[0][0] == 100 and groups[8][0] == 100 + 7 * 16 + 100, groups
+    script.output_mode(OUT_FIRST)
+    for value in samples:
+        script.push(value)
+    for outputs in groups:
+        script.expect_sample(m.sample(outputs[1], outputs[0]))
+        script.expect_sample(m.sample(outputs[3], outputs[2]))
+    records = m.rec_rewrite(0x1, 2, sender.words())
+    records += m.rec_rewrite(0xE, 2, sender.copy(xb_send=0).words())
+    records += m.rec_switch(0xF, [2] * 4) + m.rec_stream(0, 1)
+    script.run_program(records + m.rec_halt())
+    script.poll(m.REG_SAMPLES_OUT, count, limit=5)
+    script.read(m.REG_SAMPLES_IN, count)
+    script.read(m.REG_STATUS, 0, m.STATUS_OVERRUN | m.STATUS_BAD_RECORD)
+    return script.finish()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     taps, inputs, outputs = fir_data()
@@ -1213,6 +1262,7 @@ def main():
     write_hex("sequencer_script.hex", sequencer_case())
     write_hex("operands_script.hex", operands_case())
     write_hex("pass_script.hex", pass_case())
+    write_hex("regfile_script.hex", regfile_case())
 
 
 if __name__ == "__main__":
