@@ -45,6 +45,7 @@ module cgra_tb;
   localparam int OUT_ORDERED = 1;
   localparam int OUT_DISCARD = 2;
   localparam int OUT_SOURCE = 3;
+  localparam int OUT_FIRST = 4;
 
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
@@ -241,6 +242,16 @@ module cgra_tb;
             expected = expected_samples.pop_front();
             if (so_data !== expected)
               error($sformatf("output sample %0d is %08h, expected %08h", so_received, so_data, expected));
+          end
+          so_received++;
+        end
+        OUT_FIRST: begin
+          if (expected_samples.size() > 0) begin
+            expected = expected_samples.pop_front();
+            if (so_data !== expected)
+              error($sformatf("output sample %0d is %08h (I %0d, Q %0d), expected %08h (I %0d, Q %0d)",
+                              so_received, so_data, $signed(so_data[31:16]), $signed(so_data[15:0]),
+                              expected, $signed(expected[31:16]), $signed(expected[15:0])));
           end
           so_received++;
         end
@@ -875,6 +886,26 @@ module cgra_tb;
     load_script(name);
     release_resets();
     run_script();
+  endtask
+
+  // two parts, each from a core reset, with the samples after the expected ones ignored.
+  // The operands run takes this test too, because sign-off allows a bench twelve runs.
+  task automatic test_regfile();
+    load_script("regfile");
+    release_resets();
+    for (int part = 0; part < 2; part++) begin
+      if (part > 0) begin
+        pulse_core_reset();
+        wait_core(10);
+      end
+      so_received = 0;
+      $display("regfile part %0d from core cycle %0d", part, cycle);
+      run_script();
+      wait_core(100);
+      if (expected_samples.size() != 0)
+        error($sformatf("regfile part %0d: %0d expected output samples missing", part, expected_samples.size()));
+      expected_samples.delete();
+    end
   endtask
 
   // a register transfer with a reset swept over it
@@ -1625,7 +1656,11 @@ module cgra_tb;
     // runs
     case (test_name)
       "workload": test_workload();
-      "window", "dpu", "sequencer", "operands": test_directed(test_name);
+      "window", "dpu", "sequencer": test_directed(test_name);
+      "operands": begin
+        test_directed(test_name);
+        test_regfile();
+      end
       "context": begin
         fork
           test_directed(test_name);
@@ -1638,6 +1673,7 @@ module cgra_tb;
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "column_ports": test_column_ports();
+      "regfile": test_regfile();
       default: error({"unknown test ", test_name});
     endcase
     wait_core(20);
