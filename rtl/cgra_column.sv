@@ -189,9 +189,12 @@ module cgra_column
     .read_data_b(rf_read_data[63:48])
   );
 
-  // register-file data waits one stage for the bank read
+  // register-file data waits two stages for the bank read
+  logic [63:0] rf_read_delayed;
+
   always_ff @(posedge core_clk) begin
-    rf_data <= rf_read_data;
+    rf_read_delayed <= rf_read_data;
+    rf_data <= rf_read_delayed;
   end
 
   // operand banks, one address for both

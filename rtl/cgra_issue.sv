@@ -114,12 +114,14 @@ module cgra_issue
   assign address_base = phase_first ? write_pointer : group_start_pointer;
   assign tap = phase[4:1];
 
-  always_ff @(posedge clock) begin
+  // The addresses are formed in the issue cycle, so that the register files are read
+  // at the same edge as that cycle's write and return the words from before it.
+  always_comb begin
     for (int d = 0; d < RF_READ_PORTS; d++) begin
       if (stream) begin
-        rf_read_addresses[4*d +: 4] <= address_base - tap + rf_address_fields[4*d +: 4];
+        rf_read_addresses[4*d +: 4] = address_base - tap + rf_address_fields[4*d +: 4];
       end else begin
-        rf_read_addresses[4*d +: 4] <= rf_address_fields[4*d +: 4];
+        rf_read_addresses[4*d +: 4] = rf_address_fields[4*d +: 4];
       end
     end
   end
