@@ -220,11 +220,12 @@ if {$::env(LEVEL) eq "array"} {
     foreach column [macros_of $column_master] {
         lassign [box_of $column] x0 y0 x1 y1
         if {$previous ne ""} {
-            lappend channels [format %.1f [expr {$x0 - $previous}]]
+            lappend channels [expr {$x0 - $previous}]
         }
         set previous $x1
     }
-    item [verdict [expr {[tcl::mathfunc::max {*}$channels] <= 20.0 + 0.5}]] "column channels" "{$channels} um between columns (at most 20)"
+    item [verdict [expr {[tcl::mathfunc::max {*}$channels] <= 20.0}]] "column channels" \
+        "{[lmap channel $channels {format %.2f $channel}]} um between columns (at most 20)"
 }
 
 # macro orientation and place
