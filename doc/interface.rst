@@ -379,7 +379,8 @@ writes to them are ignored.
    * - 0x0004
      - SEQ_PC
      - RO
-     - bits 8:0, address of the record being run
+     - bits 8:0, address of the program word being fetched or run, kept
+       when the sequencer stops
    * - 0x0005
      - DPU_COUNT
      - RO
@@ -443,7 +444,8 @@ writes to them are ignored.
    * - 2
      - clear
      - write 1: empty both FIFOs and the stream queues, clear SAMPLES_IN,
-       SAMPLES_OUT, STEALS and STATUS.overrun. Reads 0.
+       SAMPLES_OUT, STEALS and STATUS.overrun. A sample already offered on
+       ``so_`` stays until its transfer. Reads 0.
    * - 3
      - swap
      - 0: buffer 0 is the in-buffer and buffer 1 the out-buffer. 1: the
@@ -486,9 +488,9 @@ Sequencer records
 -----------------
 
 The program memory holds 512 words of 32 bits. CTRL.start sets the PC to
-SEQ_START and runs records in order until HALT, abort or an undefined
-opcode. The opcode is in bits 31:28 of a record's first word, and unused
-fields are written 0.
+SEQ_START and runs records in order until HALT, abort or an undefined opcode.
+The word after address 511 is the one at 0. The opcode is in bits 31:28 of a
+record's first word, and unused fields are written 0.
 
 .. list-table::
    :header-rows: 1
@@ -514,15 +516,16 @@ fields are written 0.
      - 1
      - 15:0 count, 24:16 end
      - run records PC + 1 to end, inclusive, count times. Count 0 skips to
-       end + 1. There is one loop level, and a LOOP inside a body restarts
-       the loop state.
+       end + 1. end is the address of the body's last word. A body must not
+       run from address 511 to 0. There is one loop level, and a LOOP inside
+       a body restarts the loop state.
    * - 3
      - SWITCH
      - 2
      - w0 3:0 column mask. w1 6:0 id0, 14:8 id1, 22:16 id2, 30:24 id3, other
        bits 0
-     - send ``ctx_switch`` with its id to each selected column, then wait
-       until every selected column reports ``ctl_busy`` = 0
+     - send ``ctx_switch`` with its id to each selected column in one cycle,
+       then wait until every selected column reports ``ctl_busy`` = 0
    * - 4
      - REWRITE
      - 5
@@ -534,9 +537,9 @@ fields are written 0.
      - 1
      - 15:0 count, 16 run, 17 swap
      - set CTRL.run to bit 16, CTRL.swap to bit 17 and CTRL.stream to 1. With
-       count > 0, wait until count crossbar reads have been made, then set
-       CTRL.stream to 0. With count = 0, go on at once with the stream left
-       on.
+       count > 0, wait until count crossbar reads have been made from the
+       record's start, then set CTRL.stream to 0. With count = 0, go on at
+       once with the stream left on.
    * - 6 to 15
      -
      - 1
@@ -649,7 +652,8 @@ read A and port 3 is RF1 read B.
      - bank 0 bits 15:0, bank 0 bits 31:16, bank 1 bits 15:0, bank 1 bits
        31:16
    * - 18 to 21
-     - crossbar input register lanes 0 to 3 (bits 16k + 15 to 16k)
+     - crossbar input register lanes 0 to 3 (bits 16k + 15 to 16k). The
+       register keeps the last word captured.
    * - 22 to 25
      - DPU output registers 0 to 3 of the same column
    * - 26 to 31
@@ -684,12 +688,12 @@ wraps modulo 2\ :sup:`40`. The first op of a group is the one at phase 0.
    * - PASS
      - acc = a, sign-extended
 
-When the last op of a group has updated acc, the DPU output register takes
-v = acc if shift = 0, or v = (acc + 2\ :sup:`shift-1`) >> shift, computed
-arithmetically in 41 bits without wrapping, and then saturated to the range
--32768 to 32767. The accumulator takes the first op of the next group in the
-same cycle, so groups follow back to back without a lost slot. The four DPU
-output registers of a column update together.
+When the last op of a group, NOP included, has reached acc, the DPU output
+register takes v = acc if shift = 0, or v = (acc + 2\ :sup:`shift-1`) >>
+shift, computed arithmetically in 41 bits without wrapping, and then saturated
+to the range -32768 to 32767. The accumulator takes the first op of the next
+group in the same cycle, so groups follow back to back without a lost slot.
+The four DPU output registers of a column update together.
 
 Issue and phase
 ~~~~~~~~~~~~~~~
@@ -721,8 +725,9 @@ is the value of wp in the issue cycle of the group's first op, which is the
 slot being written then. In free-run mode it uses rf_addr[d]. A read sees the
 register files as they were before a write in the same cycle.
 
-With ``rf_wmode`` 2 or 3 the register files take the chosen outputs at wp, one
-cycle after the output registers update, and wp advances by 1.
+With ``rf_wmode`` 2 or 3 the register files take the chosen outputs at wp on
+the edge after the output registers update, the edge at which a send raises
+``xb_wvalid``, and wp advances by 1.
 
 Operand banks
 ~~~~~~~~~~~~~
@@ -765,10 +770,10 @@ A ``ctx_switch`` command, once captured in the column input register, starts a
 load of words {id, 0} to {id, 3} from port B on four consecutive cycles into
 the shadow register. In the cycle after the last word has reached the shadow,
 the shadow is copied to the active context, the phase and the sample count
-restart at 0, the ops in flight are discarded and the accumulator group
-restarts. The output registers keep their values. ``ctl_busy`` is 1 from the
-capture of the command up to and including the copy cycle. A switch command
-that arrives while ``ctl_busy`` is 1 is ignored.
+restart at 0, the ops in flight are discarded and the next op issued is the
+first of a group. The accumulators and the output registers keep their values.
+``ctl_busy`` is 1 from the capture of the command up to and including the copy
+cycle. A switch command that arrives while ``ctl_busy`` is 1 is ignored.
 
 Context memory writes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -797,12 +802,12 @@ is in flight.
 Sample buffers and crossbar
 ---------------------------
 
-Buffer 0 and buffer 1 are 512 words of 64 bits, used as circular FIFOs, one
-in the input role and one in the output role as CTRL.swap selects. Each FIFO
-has a write pointer, a read pointer and a count from 0 to 512. CTRL.clear and
-a core reset empty both FIFOs and the stream queues. Clear does not reach the
-crossbar registers or the columns, so it is written while the crossbar is
-idle.
+Buffer 0 and buffer 1 are 512 words of 64 bits, used as circular FIFOs, one in
+the input role and one in the output role as CTRL.swap selects. Each FIFO has
+a write pointer, a read pointer and a count from 0 to 512. CTRL.clear and a
+core reset empty both FIFOs and the stream queues and set every FIFO pointer
+to word 0. Clear does not reach the crossbar registers or the columns, so it
+is written while the crossbar is idle.
 
 A slot toggle, even in the first cycle after reset, gives even cycles to the
 stream port of each buffer and odd cycles to the crossbar:
