@@ -48,8 +48,8 @@ $(HANDOFF)/$(1).sdc: $(BUILD)/$(2)/final.odb $(HANDOFF)/cgra_$(2)_$(4).spef cons
 		SPEF=$(HANDOFF)/cgra_$(2)_$(4).spef SDC=$$@ SLACK=$(HANDOFF_CHECKS)/$(1).slack)
 
 $(HANDOFF_CHECKS)/$(1).ok: $(HANDOFF)/$(1).sdc $(HANDOFF)/cgra_$(2).v $(HANDOFF)/cgra_$(2)_$(4).spef $(HANDOFF)/cgra_column_$(4).lib \
-		scripts/handoff_check.tcl
-	$$(call sta_session,scripts/handoff_check.tcl,$(HANDOFF_CHECKS)/$(1).log,LEVEL=$(2) CORNER=$(4) SDC=$$< \
+		constraints/$(2)_$(3).sdc scripts/handoff_check.tcl
+	$$(call sta_session,scripts/handoff_check.tcl,$(HANDOFF_CHECKS)/$(1).log,LEVEL=$(2) CORNER=$(4) SDC=$$< CONSTRAINTS=constraints/$(2)_$(3).sdc \
 		NETLIST=$(HANDOFF)/cgra_$(2).v SPEF=$(HANDOFF)/cgra_$(2)_$(4).spef SLACK=$(HANDOFF_CHECKS)/$(1).slack)
 	@touch $$@
 endef
@@ -103,9 +103,9 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) $(HANDOFF_REPORTS)
 	@echo "hand-off in $(HANDOFF): $(words $(HANDOFF_VIEWS)) views and $(words $(HANDOFF_REPORTS)) tables and reports, listed in SHA256SUMS"
 
 # Each read-back must refuse a bad input: a LEF on a layer the kit lacks, an unterminated
-# Liberty file, constraints that source a helper, name a missing port or lose a clock arrival,
-# parasitics that leave the nets bare, and a GDS without the column. The refusals log
-# under the hand-off's own folder.
+# Liberty file, constraints that source a helper, name a missing port, lose a clock arrival or
+# give the clock pin another driving cell than sign-off reads, parasitics that leave the nets
+# bare, and a GDS without the column. The refusals log under the hand-off's own folder.
 handoff-bad: OWN := $(HANDOFF)
 handoff-bad: $(HANDOFF)/cgra_column.lef $(HANDOFF)/cgra_column_slow.lib $(HANDOFF)/cgra_column.v $(HANDOFF)/cgra_column_slow.spef \
 		$(HANDOFF)/cgra_column_func_slow.sdc
@@ -117,16 +117,21 @@ handoff-bad: $(HANDOFF)/cgra_column.lef $(HANDOFF)/cgra_column_slow.lib $(HANDOF
 	@sed 's/{ctl_busy}/{ctl_idle}/' $(HANDOFF)/cgra_column_func_slow.sdc > $(HANDOFF)/bad/unmatched.sdc
 	@sed -E 's/^set_input_delay \S+ (.* -max .*\{core_rst_n\}\])$$/set_input_delay 3.200000 \1/' \
 		$(HANDOFF)/cgra_column_func_slow.sdc > $(HANDOFF)/bad/unresolved.sdc
-	$(call refuse,handoff-sdc-source,sources another file,LEVEL=column CORNER=slow SDC=constraints/column_func.sdc \
+	$(call refuse,handoff-sdc-source,sources another file,LEVEL=column CORNER=slow CONSTRAINTS=constraints/column_func.sdc SDC=constraints/column_func.sdc \
 		NETLIST=$(HANDOFF)/cgra_column.v SPEF=$(HANDOFF)/cgra_column_slow.spef SLACK=$(HANDOFF_CHECKS)/cgra_column_func_slow.slack \
 		sta -no_init -exit scripts/handoff_check.tcl)
-	$(call refuse,handoff-sdc-unmatched,not found,LEVEL=column CORNER=slow SDC=$(HANDOFF)/bad/unmatched.sdc \
+	$(call refuse,handoff-sdc-unmatched,not found,LEVEL=column CORNER=slow CONSTRAINTS=constraints/column_func.sdc SDC=$(HANDOFF)/bad/unmatched.sdc \
 		NETLIST=$(HANDOFF)/cgra_column.v SPEF=$(HANDOFF)/cgra_column_slow.spef SLACK=$(HANDOFF_CHECKS)/cgra_column_func_slow.slack \
 		sta -no_init -exit scripts/handoff_check.tcl)
-	$(call refuse,handoff-sdc-arrival,slack differs,LEVEL=column CORNER=slow SDC=$(HANDOFF)/bad/unresolved.sdc \
+	$(call refuse,handoff-sdc-arrival,slack differs,LEVEL=column CORNER=slow CONSTRAINTS=constraints/column_func.sdc SDC=$(HANDOFF)/bad/unresolved.sdc \
 		NETLIST=$(HANDOFF)/cgra_column.v SPEF=$(HANDOFF)/cgra_column_slow.spef SLACK=$(HANDOFF_CHECKS)/cgra_column_func_slow.slack \
 		sta -no_init -exit scripts/handoff_check.tcl)
-	$(call refuse,handoff-spef,loaded nets have no parasitics,LEVEL=column CORNER=slow SDC=$(HANDOFF)/cgra_column_func_slow.sdc \
+	@sed -E '/^set_driving_cell .*\{core_clk\}/s/-lib_cell \S+/-lib_cell sg13g2_buf_16/' \
+		$(HANDOFF)/cgra_column_func_slow.sdc > $(HANDOFF)/bad/driver.sdc
+	$(call refuse,handoff-sdc-driver,has driving cell,LEVEL=column CORNER=slow CONSTRAINTS=constraints/column_func.sdc SDC=$(HANDOFF)/bad/driver.sdc \
+		NETLIST=$(HANDOFF)/cgra_column.v SPEF=$(HANDOFF)/cgra_column_slow.spef SLACK=$(HANDOFF_CHECKS)/cgra_column_func_slow.slack \
+		sta -no_init -exit scripts/handoff_check.tcl)
+	$(call refuse,handoff-spef,loaded nets have no parasitics,LEVEL=column CORNER=slow CONSTRAINTS=constraints/column_func.sdc SDC=$(HANDOFF)/cgra_column_func_slow.sdc \
 		NETLIST=$(HANDOFF)/cgra_column.v SPEF=tests/cases/flat_empty.spef SLACK=$(HANDOFF_CHECKS)/cgra_column_func_slow.slack \
 		sta -no_init -exit scripts/handoff_check.tcl)
 	@$(PYTHON_EXE) tests/cases/gds_no_column.py $(HANDOFF)/bad/no_column.gds

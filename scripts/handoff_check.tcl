@@ -57,6 +57,64 @@ foreach line [split $messages \n] {
     }
 }
 
+# Every port must keep the driving cell of the signed-off constraint set, read as sign-off reads
+# it: without the flow's settings, its other commands left out and its ports found on the netlist.
+proc record_driver {args} {
+    set cell [lindex $args [expr {[lsearch -exact $args -lib_cell] + 1}]]
+    set pin [lindex $args [expr {[lsearch -exact $args -pin] + 1}]]
+    foreach port [lindex $args end] {
+        dict set ::signed_off_drivers [get_full_name $port] "$cell/$pin"
+    }
+}
+
+set constraints $::env(CONSTRAINTS)
+set handle [open $constraints]
+set constraints_text [read $handle]
+close $handle
+set signed_off_drivers {}
+set sandbox [interp create]
+foreach command {get_ports all_inputs all_outputs} {
+    interp alias $sandbox $command {} $command
+}
+interp alias $sandbox set_driving_cell {} record_driver
+$sandbox eval {
+    rename source {}
+    proc unknown {args} {return 0}
+}
+if {[catch {$sandbox eval $constraints_text} error]} {
+    fail "$constraints could not be read for its driving cells: $error"
+}
+interp delete $sandbox
+
+set written_drivers {}
+foreach statement [split [string map [list "\\\n" " "] $commands] \n] {
+    if {![regexp {^\s*set_driving_cell\s} $statement]} continue
+    if {![regexp {\s-lib_cell\s+\{?([^\s\}]+)} $statement -> cell]
+        || ![regexp {\s-pin\s+\{?([^\s\}]+)} $statement -> pin]
+        || ![regexp {get_ports\s} $statement]} {
+        fail "unparsed driving cell in $sdc: $statement"
+        continue
+    }
+    foreach {-> names} [regexp -all -inline {get_ports\s+\{([^\}]+)\}} $statement] {
+        foreach name $names {
+            dict set written_drivers $name "$cell/$pin"
+        }
+    }
+}
+if {![dict size $signed_off_drivers]} {
+    fail "$constraints gives no driving cell"
+}
+set driven 0
+foreach name [lsort -unique [concat [dict keys $signed_off_drivers] [dict keys $written_drivers]]] {
+    set expected [expr {[dict exists $signed_off_drivers $name] ? [dict get $signed_off_drivers $name] : "none"}]
+    set found [expr {[dict exists $written_drivers $name] ? [dict get $written_drivers $name] : "none"}]
+    if {$found ne $expected} {
+        fail "port $name has driving cell $found in $sdc against $expected in $constraints"
+    }
+    incr driven
+}
+puts "readback driving cells of $driven ports compared with $constraints"
+
 # loaded nets without parasitics; a driver without a load changes no delay
 proc unannotated_loaded {} {
     sta::redirect_string_begin
