@@ -743,14 +743,14 @@ written meanwhile.
 Operand timing
 ~~~~~~~~~~~~~~
 
-The operand registers capture the operands of an op at the end of the second
+The operand registers capture the operands of an op at the end of the third
 cycle after its issue cycle. Register-file and bank operands are those read
 for that op. Lane, immediate, crossbar input and DPU output operands are the
-values present in that second cycle. The result
-of a group appears in the DPU output registers six cycles after the issue of
-its last op, and with ``xb_send`` the column sends {out3, out2, out1, out0} on
-``xb_wdata`` (out d in bits 16d + 15 to 16d) with ``xb_wvalid`` for one cycle,
-one cycle after the output registers update.
+values present in that third cycle. The result of a group appears in the DPU
+output registers seven cycles after the issue of its last op, and with
+``xb_send`` the column sends {out3, out2, out1, out0} on ``xb_wdata`` (out d
+in bits 16d + 15 to 16d) with ``xb_wvalid`` for one cycle, one cycle after the
+output registers update.
 
 Window lanes
 ~~~~~~~~~~~~

@@ -165,33 +165,36 @@ issued in cycle *t* is in stage E\ *n* in cycle *t + n*.
      - Work done on the way into it
    * - E0
      - none (issue)
-     - phase, register-file read addresses, bank address and enable at the
-       SRAM pins
+     - phase, register-file read addresses
    * - E1
-     - register-file read data
-     - register-file read, bank SRAM access
+     - register-file read data, bank address and enable
+     - register-file read
    * - E2
-     - bank read data capture flops, register-file data delayed one stage
-     - none after the macro, since the read data arrives late in the cycle
+     - register-file data delayed one stage
+     - bank SRAM access
    * - E3
+     - bank read data capture flops, register-file data delayed two stages,
+       operand selects
+     - none after the macro, since the read data arrives late in the cycle
+   * - E4
      - operand registers A and B of each DPU
      - operand multiplexers, taking lanes, immediate, crossbar input register
        and DPU outputs as they are in this cycle
-   * - E4
+   * - E5
      - 32-bit product register
      - the 16x16 multiplier alone
-   * - E5
+   * - E6
      - 40-bit accumulator or ALU result register
      - accumulate or ALU operation
-   * - E6
+   * - E7
      - DPU output registers (16 bits)
      - arithmetic shift, rounding and saturation, taken when the last op of
-       the group is in E5
+       the group is in E6
 
 The DPU output registers drive the lane hops directly. When the context
 requests it, the column output register sends the four outputs to the
-crossbar one cycle after E6 updates, and the register files can take two of
-them as results. A context switch discards the ops in E0 to E5 and keeps the
+crossbar one cycle after E7 updates, and the register files can take two of
+them as results. A context switch discards the ops in E0 to E6 and keeps the
 output registers.
 
 Array top
@@ -362,8 +365,8 @@ cycles, one sample is written in every cycle, and every DPU issues one MAC in
 every cycle. In the table, cycle t = 0 is the cycle in which column 0 issues
 phase 0 of the group for y[8m] and y[8m + 1], and the sample written in cycle
 t is x[8m + 2 + t]. Column *c* issues phase (t - 2c) mod 8. A group's finished
-sums reach the output registers 13 cycles after its phase 0 (the last op is in
-E5 in cycle 12), and its word leaves on ``xb_wvalid`` one cycle later.
+sums reach the output registers 14 cycles after its phase 0 (the last op is in
+E6 in cycle 13), and its word leaves on ``xb_wvalid`` one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -379,50 +382,50 @@ E5 in cycle 12), and its word leaves on ``xb_wvalid`` one cycle later.
      - x[8m+2], low half
      - none
      - 0, 6, 4, 2
+     - column 1
      - none
-     - column 1: y[8m-14], y[8m-13]
    * - 1
      - x[8m+3], high half
      - x[8m+4], x[8m+5]
      - 1, 7, 5, 3
-     - column 2
      - none
+     - column 1: y[8m-14], y[8m-13]
    * - 2
      - x[8m+4]
      - none
      - 2, 0, 6, 4
+     - column 2
      - none
-     - column 2: y[8m-12], y[8m-11]
    * - 3
      - x[8m+5]
      - x[8m+6], x[8m+7]
      - 3, 1, 7, 5
-     - column 3
      - none
+     - column 2: y[8m-12], y[8m-11]
    * - 4
      - x[8m+6]
      - none
      - 4, 2, 0, 6
+     - column 3
      - none
-     - column 3: y[8m-10], y[8m-9]
    * - 5
      - x[8m+7]
      - x[8m+8], x[8m+9]
      - 5, 3, 1, 7
-     - column 0
      - none
+     - column 3: y[8m-10], y[8m-9]
    * - 6
      - x[8m+8]
      - none
      - 6, 4, 2, 0
+     - column 0
      - none
-     - column 0: y[8m-8], y[8m-7]
    * - 7
      - x[8m+9]
      - x[8m+10], x[8m+11]
      - 7, 5, 3, 1
-     - column 1
      - none
+     - column 0: y[8m-8], y[8m-7]
 
 The result words therefore reach the crossbar in output order, one every two
 cycles, and each holding register is emptied in the odd slot that follows. The
