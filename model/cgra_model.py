@@ -426,7 +426,7 @@ class ArrayState:
                     out = [output_value(value, context.shift) for value in acc]
                     groups.append(out)
                     if context.rf_wmode in (2, 3):
-                        writes[step + 6] = out
+                        writes[step + 7] = out
                 issued += 1
 
             # sample write, or result write one cycle after the output registers update
