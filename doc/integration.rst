@@ -14,13 +14,15 @@ budgets, pitches, layers and chain counts given here. Every figure measured on
 a layout names the run that gave it. The third pass had the column at
 720 x 1,580 um and the die at 2,980 x 1,998 um. The present design, first built in
 the fourth pass, turns the column's context memory (R90), which gives a
-678.24 x 1,680 um column and a 2,812.96 x 2,124 um die. The release run is
-that of release 1.3 (run record Release run 1.3: the column's clock balance
-in context and the diodes on the wire's line), built from a clean checkout
-with an empty build folder. Both levels pass sign-off, and every own check passes. ``signoff/pending`` is empty: each column's
-registers spread over 0.206 ns in context at slow, within the column's
+679.2 x 1,680 um column and a 2,816.8 x 2,124 um die. The release run is
+that of release 1.4 (run record Release run 1.4: register files read in the
+issue cycle, hand-off constraints with the signed-off clock driver), built
+from a clean checkout with an empty build folder. Both levels pass sign-off,
+and every own check passes. ``signoff/pending`` is empty: each column's
+registers spread over 0.187 ns in context at slow, within the column's
 0.25 ns share of the clock budget (section Clocks), and the project's
-stricter antenna deck finds no gate above its allowed ratio.
+stricter antenna deck finds 2 gates at a ratio of 200.2, within the 220 that
+may stand.
 
 Outline
 -------
@@ -203,15 +205,15 @@ budget on top of the 3%.
    * - Column, worst rail
      - 1.5%
      - 0.062% (column signoff run)
-     - 0.068% (column signoff run, release run)
+     - 0.067% (column signoff run, release run)
    * - Array, worst rail
      - 1.5%
      - 0.063% (array signoff run)
-     - 0.125% (array signoff run, release run)
+     - 0.127% (array signoff run, release run)
    * - Summed at the column pins
      - 3%
      - 0.08%, 0.92 mV on ``VDD`` and 0.78 mV on ``VSS`` (own checks)
-     - 0.08%, 1.01 mV on ``VDD`` and 0.94 mV on ``VSS`` (own checks, release run)
+     - 0.08%, 0.96 mV on ``VDD`` and 1.01 mV on ``VSS`` (own checks, release run)
 
 Clocks
 ------
@@ -261,33 +263,33 @@ with SRAM clock pins counted for insertion and not for skew.
      - 5.1 ns
      - 4.036 ns
      - 1.763 ns
-     - 3.720 ns
-     - 1.714 ns
+     - 3.706 ns
+     - 1.695 ns
    * - Skew over both levels
      - 0.6 ns
      - 0.260 ns
      - 0.128 ns
-     - 0.272 ns
-     - 0.164 ns
+     - 0.216 ns
+     - 0.128 ns
    * - Skew inside each column, from its pin
      - 0.25 ns
      - (not listed)
      - (not listed)
-     - 0.206 ns
-     - 0.133 ns
+     - 0.187 ns
+     - 0.110 ns
 
 The figures are from the own clock-tree check of each pass (run records Own
-checks on the final layout, third pass, and Release run 1.3: the column's
-clock balance in context and the diodes on the wire's line). Sign-off's
+checks on the final layout, third pass, and Release run 1.4: register files
+read in the issue cycle, hand-off constraints with the signed-off clock
+driver). Sign-off's
 clock check of the array signoff run, third pass, gives the mean arrival at
 the port registers as 3.714 ns for ``core_clk`` and 0.456 ns for
-``reg_clk`` at slow. For the release run they are 3.463 ns and 0.411 ns
+``reg_clk`` at slow. For the release run they are 3.438 ns and 0.410 ns
 (array signoff run, release run). Each column's tree is balanced by its
 flow with the ``sg13g2_buf_16`` of the array's trunk on its ``core_clk``
 pin, the driver that it has here, while its sign-off and its views keep
 the specification's ``sg13g2_buf_4`` (specification, section Boundary
-conditions). Release 1.2's column, balanced with the ``sg13g2_buf_4``, spread
-its registers over 0.252 ns here, against 0.226 ns alone.
+conditions).
 
 The constraints limit the slew on clock paths to 0.3 ns. The array's
 ``core_clk`` pin drives only a ``sg13g2_buf_16`` beside the pin, from which
@@ -299,8 +301,8 @@ routed with a rule of 0.6 um width, three times the minimum, since at the
 minimum width its wire alone took the root's input to 0.301 to 0.314 ns on
 release 1.1. On the release run's layout the own clock-slew check finds no
 clock pin over the limit in either mode at any corner: the worst is a
-column's macro tree root input at 0.286 ns at slow, 0.233 ns at typical and
-0.197 ns at fast.
+register tree leaf buffer input in ``u_column_0`` at 0.198 ns at slow,
+0.166 ns at typical and 0.149 ns at fast.
 
 Resets
 ------
@@ -427,17 +429,17 @@ chain runs through the top's own flip-flops, then from ``scan_in[i]`` of
      - ``core_clk``
      - ``scan_in[i]``, top, ``u_column_0`` to ``u_column_3``,
        ``scan_out[i]``
-     - 1,281 to 1,286 (225 or 226 in the top, 264 or 265 in each column),
-       the same on the third and fourth passes and the release run
-       (stitching reports, scan shift simulation)
+     - 1,305 to 1,310 (225 or 226 in the top, 270 or 271 in each column) on
+       the release run, 1,281 to 1,286 (264 or 265 in each column) on the
+       third and fourth passes (stitching reports, scan shift simulation)
    * - 8
      - ``reg_clk``
      - ``scan_in[8]``, register port front end, ``scan_out[8]``
      - 93 on the third and fourth passes and the release run (stitching
        report)
 
-The column's chains of the fourth pass are 264 or 265 flip-flops long, as on
-the third pass (scan_chains.rpt of the fourth pass's column). ``scan_en`` and
+The column's chains of the release run are 270 or 271 flip-flops long (scan
+shift simulation, release run). ``scan_en`` and
 ``test_mode`` are held at 1 during shift and at 0 in functional mode. In
 ``test_mode`` every clock gate is enabled and every reset synchronizer is
 bypassed. Outside ``test_mode`` the ``scan_out`` pins are driven low. The
@@ -452,7 +454,7 @@ Power is sign-off's figure on the workload run (``test=workload``, the
 four-tap complex FIR at one sample in and one out per cycle, 30,158.55 ns) in
 functional mode at the typical corner (1.20 V, 25 C), with ``core_clk`` at
 8.70 ns and ``reg_clk`` at 40 ns. The activity is annotated on every pin of
-the top's netlist (40,725 pins).
+the top's netlist (42,993 pins on the release run).
 
 .. list-table::
    :header-rows: 1
@@ -474,10 +476,10 @@ the top's netlist (40,725 pins).
      - 23.04 mW
      - array signoff run, third pass, per-instance table
    * - Array on the workload, release run
-     - 129.3 mW at typical
+     - 131.9 mW at typical
      - array signoff run, release run
    * - One column, release run
-     - 24.98 mW at typical
+     - 25.67 mW at typical
      - column signoff run, release run
 
 Hand-off views
@@ -542,14 +544,17 @@ at the level's registers by a reference register pin, which needs a helper
 outside the repository. The hand-off constraints are written out by OpenSTA
 with that arrival added to every input delay and taken off every output
 delay, late for ``-max`` and early for ``-min``, so a file holds the
-arrivals of one corner, and its header lists them. The reference arrival of
+arrivals of one corner, and its header lists them. Every port keeps the
+driving cell of the signed-off constraint set, the ``sg13g2_buf_4`` on the
+column's ``core_clk`` among them, and the read-back compares each one. The
+reference arrival of
 the release run at slow is written in the header of ``cgra_array_func_slow.sdc`` that ``make handoff`` writes. A path-delay bound between lane ports does not add the
 output side's arrival, so the column's feedthrough bound comes out as the
 plain sum of 13.66 ns. The per-port table and flat timing are added whether
 they meet their limits or not; on the release run both meet every limit.
 
 Nothing in ``build/`` is committed. Every view is rebuilt from the checkout by
-``make``. In the release run, ``make -j4 handoff`` took 284 s.
+``make``. In the release run, ``make -j4 handoff`` took 133 s.
 
 Estimates
 ---------

@@ -964,13 +964,13 @@ A count is of placed standard cells without fill, antenna diodes included.
      - 20,754
      - 7,224
      - 27,978
-     - 28,777 (release 1.3 run, with 432 strict-antenna diodes; 28,915 on release 1.2, 28,647 on the fourth pass and releases 1.0 and 1.1)
+     - 29,332 (release 1.4 run, from 20,883 at synthesis; 28,777 on release 1.3)
    * - Array top's own cells
      - 14,000
      - 7,426
      - 5,186
      - 12,612
-     - 13,787 (release 1.3 run; 13,777 on release 1.2, 13,761 on release 1.1, 13,789 on release 1.0, 13,575 on the fourth pass, whose layout lacked 249 boundary buffers)
+     - 13,764 (release 1.4 run; 13,787 on release 1.3)
 
 ``DPU_COUNT`` stays at 4. The throughput of 16 multiply-accumulates and one
 sample in and out per cycle needs four DPUs in each of the four columns, and 3
@@ -1191,7 +1191,7 @@ tree balance works on the constraint set's driver, so it had left the spread
 that the array sees above the column's 0.25 ns share. The column's flow
 therefore names the in-context cell (``column_clock_driver`` in its setup),
 which the constraint set gives the clock pin in the flow's sessions only;
-sign-off, the views and the own checks do not read it.
+sign-off, the views, the hand-off and the own checks do not read it.
 
 The column's timing views are written without drivers, because the model
 would add the driver's delay to every arc. On a lane, the port buffers at both

@@ -618,3 +618,43 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - -
      - clean_run_5
+   * - Release run 1.4 (6795f66, clean clone, empty build folder)
+     - column
+     - signoff (PASS, 29 checks)
+     - +0.044
+     - -
+     - +0.061
+     - 0
+     - 0
+     - 402,652
+     - clean_run_6
+   * - Release run 1.4
+     - array
+     - signoff (PASS, 30 checks)
+     - +0.609
+     - -
+     - +0.097
+     - 0
+     - 0
+     - 247,733
+     - clean_run_6
+   * - Release run 1.4, own checks
+     - both
+     - final (every check PASS; column skew in context 0.187 ns at slow)
+     - +0.240
+     - 0
+     - +0.041
+     - -
+     - -
+     - -
+     - clean_run_6
+   * - Release run 1.4, make antenna-strict
+     - array GDS
+     - final (PASS: 2 gates at 200.2, within 220)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_6
