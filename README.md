@@ -32,7 +32,7 @@ No item stands in `signoff/pending`. The thinnest margins are the column's
 setup at sign-off (+0.044 ns, from `win_e_in[0]` to an operand register of
 DPU 2) and flat hold at fast (+0.041 ns). Sign-off times the cells with the
 flow platform's copy of the kit's slow Liberty (revision 0.1.3), while the
-flow, the own checks and a chip timer reading the hand-off take the kit's
+flow, the own checks and the hand-off's views and read-back take the kit's
 own (revision 0.1.4). With the kit's Liberty the column alone misses setup
 on that path by 0.025 to 0.029 ns at slow under its own budgets, on the
 hand-off's parasitics and on sign-off's. In the array the lane inputs to a
