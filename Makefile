@@ -411,15 +411,16 @@ clock-tree: own-views
 		grep -E "^(note|core_clk|FAIL|PASS|pass)" $$log || tail -5 $$log; \
 	done; exit $$failed
 
-# slew at every pin of the clock network over both levels, against the SDC's clock-path limit,
-# in each mode and corner, each in a session of its own
+# slew at every pin of the clock network against the SDC's clock-path limit, over both levels
+# flat and in the column alone under its own constraint set, in each mode and corner, each in a
+# session of its own
 clock-slew: own-views
 	@mkdir -p $(OWN)/logs
-	@failed=0; for mode in func shift; do for corner in slow typ fast; do \
-		log=$(OWN)/logs/clock_slew_$${mode}_$$corner.log; \
-		CORNER=$$corner MODE=$$mode sta -no_init -exit scripts/clock_slew.tcl > $$log 2>&1 || failed=1; \
+	@failed=0; for level in flat column; do for mode in func shift; do for corner in slow typ fast; do \
+		log=$(OWN)/logs/clock_slew_$${level}_$${mode}_$$corner.log; \
+		LEVEL=$$level CORNER=$$corner MODE=$$mode sta -no_init -exit scripts/clock_slew.tcl > $$log 2>&1 || failed=1; \
 		grep -E "^(note|clock slew|over|FAIL|PASS)" $$log || tail -5 $$log; \
-	done; done; exit $$failed
+	done; done; done; exit $$failed
 
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(ARRAY)/final.gds
@@ -508,6 +509,7 @@ own-checks-bad: own-views own-views-placed cell-kinds-bad
 		TABLE=$(OWN)/bad/port_table_shift.rst sta -no_init -exit scripts/port_table.tcl)
 	$(call refuse,clock-tree,no clock tree to measure,CORNER=slow MODE=func VIEWS=$(OWN)/views_placed sta -no_init -exit scripts/clock_tree.tcl)
 	$(call refuse,clock-slew,clock pins over the limit of 0.05,CORNER=slow MODE=func ARRAY_SDC=tests/cases/array_func_clock_tight.sdc sta -no_init -exit scripts/clock_slew.tcl)
+	$(call refuse,clock-slew-column,clock pins over the limit of 0.05,LEVEL=column CORNER=slow MODE=func COLUMN_SDC=tests/cases/column_func_clock_tight.sdc sta -no_init -exit scripts/clock_slew.tcl)
 	@$(PYTHON_EXE) tests/cases/tm2_close.py $(OWN)/bad/tm2_close.gds
 	$(call refuse,tm2-spacing,runs closer than,$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN)/bad/tm2_close.gds)
 	$(call refuse,ir-sum,summed static drop over,$(PYTHON_EXE) scripts/ir_sum.py tests/cases/ir_over)

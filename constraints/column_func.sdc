@@ -19,13 +19,9 @@ set_max_transition -clock_path 0.3 [get_clocks core_clk]
 # Every output drives one such buffer beside the pin, 15 fF with the channel wire and room.
 # The abstract views are written without the drivers, because the model would add their delay to every arc.
 if {![info exists ::ideal_drive] || !$::ideal_drive} {
-    # The clock pin has the specification's sg13g2_buf_4, which sign-off reads. In context a
-    # sg13g2_buf_16 of the array's clock trunk drives it, and with the sg13g2_buf_4 the column's
-    # tree balance read its registers' spread 0.016 ns narrower than the array gives it, so the
-    # column's flow names that cell in column_clock_driver (specification, section Boundary
-    # conditions).
-    set column_clock_pin_driver [expr {[info exists ::column_clock_driver] ? $::column_clock_driver : "sg13g2_buf_4"}]
-    set_driving_cell -lib_cell $column_clock_pin_driver -pin X [get_ports core_clk]
+    # The clock pin has the specification's sg13g2_buf_4 (specification, section Boundary
+    # conditions). Its one load is the clock input buffer beside the pin, in context too.
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports core_clk]
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 1.0 -input_transition_fall 1.0 [all_inputs -no_clocks]
 }
 set_load 0.015 [all_outputs]

@@ -768,9 +768,10 @@ than 5 um keep 5 um apart where they run side by side for more than 50 um
 Clock structure
 ~~~~~~~~~~~~~~~
 
-Each column builds its own tree from its ``core_clk`` pin at x = 125 um on its
-south edge. The array buffers its ``core_clk`` pin with a ``sg13g2_buf_16``
-beside the pin, whose output is the pin's only load, and drives from it a
+Each column buffers its ``core_clk`` pin, at x = 125 um on its south edge,
+with a ``sg13g2_buf_16`` beside the pin, whose output is the pin's only load,
+and builds its own tree from that buffer. The array buffers its own
+``core_clk`` pin in the same way, and drives from its buffer a
 balanced trunk to the four column clock pins and a buffered branch, with
 buffers at most 250 um apart, to the root of its own tree. The column pins
 lie at x = 145, 843, 1,541 and 2,239 um, so the trunk is an H with its centre
@@ -780,8 +781,9 @@ latency. SRAM clock pins may arrive early to give the read paths room, and they
 stay inside the insertion bound.
 
 Each column's flow balances its tree on the routed estimate and again in its
-ECO rounds on the extracted wires, timed with the in-context driver on its
-``core_clk`` pin (section Boundary conditions). A leaf whose mean arrival
+ECO rounds on the extracted wires, timed with the constraint set's
+``sg13g2_buf_4`` on its ``core_clk`` pin, whose one load is the clock input
+buffer (section Boundary conditions). A leaf whose mean arrival
 lies more than 0.10 ns (routed estimate) or 0.16 ns (ECO rounds) below the
 98th percentile of the leaf means gets a buffer, and in the ECO rounds a leaf that its balance buffer took
 more than 0.05 ns above that percentile loses the buffer.
@@ -1183,15 +1185,13 @@ and sign-off holds the column to it: its ``sdc`` check allows a port driver
 of drive 8 at most, and a named entry can only tighten the one for every
 port. In context a ``sg13g2_buf_16`` of the array's clock trunk drives each
 column's ``core_clk`` pin from the trunk's spine, 25 um below the pin row
-(section Clock structure). A probe in ``sta`` of release 1.2's column
-alone, with sign-off's slow parasitics, read its registers' spread as
-0.236 ns with the ``sg13g2_buf_4`` and 0.252 ns with a ``sg13g2_buf_16``,
-which is the figure that ``make clock-tree`` read in context. The column's
-tree balance works on the constraint set's driver, so it had left the spread
-that the array sees above the column's 0.25 ns share. The column's flow
-therefore names the in-context cell (``column_clock_driver`` in its setup),
-which the constraint set gives the clock pin in the flow's sessions only;
-sign-off, the views, the hand-off and the own checks do not read it.
+(section Clock structure). Either driver sees one load, the column's clock
+input buffer beside the pin, which drives the wire of about 1 mm to the
+roots of the column's macro and register trees. The column's flow, sign-off,
+the views, the hand-off and the own checks all time the pin with the
+``sg13g2_buf_4``. The clock-path transition limit applies at every clock pin
+both in context and in the column alone under its own constraint set, and
+the own clock-slew check measures both.
 
 The column's timing views are written without drivers, because the model
 would add the driver's delay to every arc. On a lane, the port buffers at both

@@ -1,7 +1,16 @@
-# Slew at every pin of the clock network across both levels, flat, on the final layout: the
-# tree's buffers, gates and muxes and every clock pin that they reach, inside the columns too.
-# The limit is the SDC's set_max_transition -clock_path. One mode and corner a session.
-source scripts/flat_session.tcl
+# Slew at every pin of the clock network on the final layout: the tree's buffers, gates and muxes
+# and every clock pin that they reach. With LEVEL=column, the column alone under its own
+# constraint set, whose sg13g2_buf_4 drives the clock pin; else both levels flat, inside the
+# columns too. The limit is the SDC's set_max_transition -clock_path. One mode and corner a session.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "flat"}]
+if {$level eq "column"} {
+    source scripts/column_session.tcl
+} elseif {$level eq "flat"} {
+    source scripts/flat_session.tcl
+} else {
+    puts "FAIL unknown LEVEL $level (column or flat)"
+    exit 1
+}
 
 set limits {}
 set handle [open $sdc]
@@ -54,8 +63,8 @@ foreach port [get_ports *] {
     }
 }
 
-puts [format "clock slew %s %s: %d clock pins, worst %.3f ns at %s, limit %.3f ns" \
-    $mode $corner $measured {*}$worst $limit]
+puts [format "clock slew %s %s %s: %d clock pins, worst %.3f ns at %s, limit %.3f ns" \
+    $level $mode $corner $measured {*}$worst $limit]
 set failures 0
 if {$measured == 0} {
     puts "FAIL no clock pin was measured"
@@ -76,4 +85,4 @@ if {[llength $over]} {
 if {$failures} {
     exit 1
 }
-puts "PASS clock slew in $mode at $corner"
+puts "PASS clock slew $level in $mode at $corner"

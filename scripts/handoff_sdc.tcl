@@ -2,9 +2,6 @@ source flow/lib/kit.tcl
 source flow/lib/reports.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
-# The hand-off carries the signed-off constraints, so the flow's in-context clock driver stays out.
-unset -nocomplain ::column_clock_driver
-
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set spef $::env(SPEF)

@@ -18,19 +18,41 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# The core_clk pin stands on the south edge, and its net runs about 1 mm to the macro tree's root
-# buffer near the middle of the core, with the register tree's first buffer on the way. At the
-# minimum width that wire alone (912 ohm, 0.29 pF at slow) took the root buffer's input to 0.301 to
-# 0.314 ns in context against the SDC's 0.3 ns clock-path limit (make clock-slew, release 1.1).
-# The net gets a rule of three times the width and about twice the spacing. No cell goes on the
-# way, so neither branch's latency nor the leaf balance moves by more than the wire's own delay
-# (the build of 3d2a825, with a buffer there and diodes from the clock step, stopped in the leaf
-# balance's global route with GRT-0232). On a trial build to detailed routing, the root's input
-# slew with a sg13g2_buf_16 at the pin fell from 0.254 to 0.218 ns (flow extraction at slow).
-# create_ndr refused a list of three layers (ODB-1006), so Metal2 is listed too.
+# The core_clk pin stands on the south edge, and its net ran about 1 mm to the macro tree's root
+# buffer near the middle of the core, with the macro tree's first delay buffer on the way. With the
+# constraint set's sg13g2_buf_4 at the pin, that wire took the root buffer's input to 0.325 ns at
+# slow in sign-off's extraction, against the SDC's 0.3 ns clock-path limit. A clock input buffer
+# beside the pin is now the port's one load, and both branches start from it, so the pin sees one
+# buffer input whichever cell drives it, alone or in context.
+set block [ord::get_db_block]
+set port_term [$block findBTerm core_clk]
+set port_net [$port_term getNet]
+set loads [$port_net getITerms]
+set port_box [$port_term getBBox]
+set input_master [[ord::get_db] findMaster $clock_input_cell]
+set input_inst [odb::dbInst_create $block $input_master clock_input]
+$input_inst setLocation [expr {([$port_box xMin] + [$port_box xMax] - [$input_master getWidth]) / 2}] \
+    [um $core_margin_y]
+$input_inst setPlacementStatus PLACED
+set input_net [odb::dbNet_create $block clock_input_net]
+$input_net setSigType CLOCK
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+}
+[$input_inst findITerm A] connect $port_net
+[$input_inst findITerm X] connect $input_net
+puts "clock: clock input buffer $clock_input_cell at the core_clk pin drives [llength $loads] loads"
+
+# The input buffer's net runs the 1 mm to the root. At the minimum width that wire alone
+# (912 ohm, 0.29 pF at slow) took the root buffer's input to 0.301 to 0.314 ns in context
+# (make clock-slew, release 1.1), so it gets a rule of three times the width and about twice the
+# spacing. create_ndr refused a list of three layers (ODB-1006), so Metal2 is listed too.
 create_ndr -name clock_input -width {Metal2:0.6 Metal3:0.6 Metal4:0.6 Metal5:0.6} \
     -spacing {Metal2:0.42 Metal3:0.42 Metal4:0.48 Metal5:0.42}
-assign_ndr -ndr clock_input -net [[[[ord::get_db_block] findBTerm core_clk] getNet] getName]
+assign_ndr -ndr clock_input -net [$input_net getName]
+set_dont_touch [get_cells clock_input]
+set_dont_touch [get_nets clock_input_net]
 
 estimate_parasitics -placement
 repair_clock_nets

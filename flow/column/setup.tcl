@@ -2,10 +2,6 @@ set design cgra_column
 set build [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]/column
 set reports $build/reports
 set sdc_files {constraints/column_func.sdc}
-# The flow times the clock pin with the driver that it has in context, a sg13g2_buf_16 of the
-# array's clock trunk, so that the tree is balanced on the spread that the array gives it;
-# sign-off reads the constraint set's sg13g2_buf_4 (specification, section Boundary conditions).
-set ::column_clock_driver sg13g2_buf_16
 set corners {slow fast}
 
 # floorplan
@@ -49,6 +45,8 @@ set timing_driven 1
 # insertion delay by 0.34 ns against Metal2 and 150 um. The leaves are balanced on the routed
 # estimate only, since the placement estimate misses the spread of the routed wires.
 set clock_layers Metal3-Metal5
+# the buffer beside the core_clk pin that both branches of the tree start from (clock.tcl)
+set clock_input_cell sg13g2_buf_16
 set clock_buffer_distance 300
 set clock_cluster_diameter 100
 set clock_balance_window 0.08
