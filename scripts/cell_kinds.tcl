@@ -2,11 +2,14 @@ set level $::env(LEVEL)
 set directory [expr {[info exists ::env(DIRECTORY)] ? $::env(DIRECTORY) : "$::env(BUILD_ROOT)/$level"}]
 set stages {2_floorplan 3_1_global 3_2_resize 3_3_timing 3_place 4_cts 5_1_grt 5_2_route 5_3_post 5_4_eco 5_5_eco final}
 set stages [linsert $stages end-1 5_6_last]
+if {$level eq "column"} {
+    set stages [linsert $stages end-1 5_7_last]
+}
 
 # kind, step, level, stages that run the step, instance name, master
 # A cell that appears in a stage whose scripts do not run the step that names it
 # matches no rule, so a stale or misplaced database stops the report.
-set repair_stages {5_1_grt 5_3_post 5_4_eco 5_5_eco 5_6_last}
+set repair_stages {5_1_grt 5_3_post 5_4_eco 5_5_eco 5_6_last 5_7_last}
 set rules [list \
     [list "port buffers" "buffer_ports" * {3_1_global} {^(input|output)\d+$} {^sg13g2_buf_}] \
     [list "port buffers" "boundary buffers at the column pins, boundary.tcl" array {3_1_global} {^boundary_(in|out)_\d+$} {^sg13g2_buf_}] \
@@ -14,22 +17,23 @@ set rules [list \
     [list "scan" "chain end gates, array clock.tcl" array {4_cts} {^chain_end_gate_\d+$} {^sg13g2_and2_}] \
     [list "clock tree" "clock_tree_synthesis" * {4_cts} {^(clkbuf_|clkload\d|delaybuf_)} {^sg13g2_(buf|inv)_}] \
     [list "clock tree" "leaf balance, column clock.tcl" column {4_cts} {^clock_delay_\d+_\d+$} {^sg13g2_buf_}] \
+    [list "clock tree" "input buffer, column clock.tcl" column {4_cts} {^clock_input$} {^sg13g2_buf_}] \
     [list "clock tree" "input buffer, trunk, match and SRAM delay, array clock.tcl" array {4_cts} {^clock_(trunk_|match_|sram_|input$)} {^sg13g2_buf_}] \
     [list "clock tree" "routed leaf balance, route.tcl" column {5_1_grt} {^clock_route_\d+_\d+$} {^sg13g2_buf_}] \
-    [list "clock tree" "leaf trim, column eco.tcl" column {5_4_eco 5_5_eco} {^clock_trim_\d+$} {^sg13g2_buf_}] \
+    [list "clock tree" "leaf trim, column eco.tcl and last_round.tcl" column {5_4_eco 5_5_eco 5_6_last 5_7_last} {^clock_trim_\d+$} {^sg13g2_buf_}] \
     [list "hold buffers" "repair_timing -hold" * [concat 4_cts $repair_stages] {^hold\d+$} {^sg13g2_(dlygate|buf)}] \
     [list "design repair" "timing-driven global_placement" * {3_1_global} {^place\d+$} {^sg13g2_buf_}] \
     [list "design repair" "repair_design" * [concat 3_2_resize $repair_stages] {^(fanout|wire|max_cap|load_slew|max_length)\d+$} {^sg13g2_buf_}] \
     [list "design repair" "slew buffers, column eco.tcl" column {5_4_eco 5_5_eco} {^eco_slew_\d+$} {^sg13g2_buf_}] \
-    [list "design repair" "drive buffers, eco.tcl" * {5_4_eco 5_5_eco 5_6_last} {^eco_drive_\d+$} {^sg13g2_buf_}] \
-    [list "clock tree" "split clock driver, last_round.tcl" * {5_6_last} {_split$} {^sg13g2_buf_}] \
+    [list "design repair" "drive buffers, eco.tcl" * {5_4_eco 5_5_eco 5_6_last 5_7_last} {^eco_drive_\d+$} {^sg13g2_buf_}] \
+    [list "clock tree" "split clock driver, last_round.tcl" * {5_6_last 5_7_last} {_split$} {^sg13g2_buf_}] \
     [list "design repair" "reset H, array clock.tcl" array {4_cts} {^reset_trunk_\d+$} {^sg13g2_buf_}] \
     [list "timing repair" "repair_timing -setup" * [concat 3_3_timing 4_cts $repair_stages] {^(rebuffer|split|clone)\d+$} {^sg13g2_}] \
     [list "tie cells" "repair_tie_fanout" * {3_2_resize} {.} {^sg13g2_tie(hi|lo)$}] \
-    [list "antenna diodes" "repair_antennas" * [concat $repair_stages 5_2_route 5_6_last] {^ANTENNA_} {^sg13g2_antennanp$}] \
+    [list "antenna diodes" "repair_antennas" * [concat $repair_stages 5_2_route] {^ANTENNA_} {^sg13g2_antennanp$}] \
     [list "antenna diodes" "column edge diodes, array clock.tcl" array {4_cts} {^column_diode_\d+$} {^sg13g2_antennanp$}] \
     [list "antenna diodes" "SRAM input and input pin diodes, route.tcl" column {5_1_grt} {^(macro|port)_diode_\d+$} {^sg13g2_antennanp$}] \
-    [list "fill" "filler_placement" * [concat $repair_stages 5_2_route 5_6_last] {^FILLER_} {^sg13g2_fill_}] \
+    [list "fill" "filler_placement" * [concat $repair_stages 5_2_route] {^FILLER_} {^sg13g2_fill_}] \
 ]
 set kinds {synthesis "port buffers" scan "clock tree" "hold buffers" "design repair" "timing repair" "tie cells" "antenna diodes" unclassified}
 set apart {fill "tap and decap"}

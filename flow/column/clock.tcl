@@ -51,6 +51,9 @@ puts "clock: clock input buffer $clock_input_cell at the core_clk pin drives [ll
 create_ndr -name clock_input -width {Metal2:0.6 Metal3:0.6 Metal4:0.6 Metal5:0.6} \
     -spacing {Metal2:0.42 Metal3:0.42 Metal4:0.48 Metal5:0.42}
 assign_ndr -ndr clock_input -net [$input_net getName]
+# Its supply pins are joined here, since global_connect passes over a cell kept from repair
+# (sign-off's grid check found them on no net on the trial build of 73b07ac).
+global_connect
 set_dont_touch [get_cells clock_input]
 set_dont_touch [get_nets clock_input_net]
 

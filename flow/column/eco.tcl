@@ -42,43 +42,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Extraction leaves a few gated leaves early (the context shadow words). A leaf more than one
-# buffer delay below the 98th percentile of the leaf means gets one buffer, so none overshoots.
-set trim_window 0.16
-set leaves [leaf_arrivals core_clk slow]
-set means [lsort -real [lmap {net members} $leaves {mean_of $members}]]
-set target [lindex $means [expr {int(0.98 * [llength $means])}]]
-# A balance buffer can overshoot: on the build of e1fbc42 the leaf behind clock_route_0_6314623
-# ended 0.083 ns above the 98th percentile of the leaf means, 0.069 ns above any other, and set
-# the column's register spread (0.274 ns in context at slow against its 0.25 ns share). A leaf
-# more than late_window above the target whose driver is a balance buffer loses that buffer,
-# which puts it about one buffer delay lower, inside the trim window. The buffer is cut out by
-# odb ahead of the trim and of any repair of this session, so that the resizer holds no state
-# about it.
-set late_window 0.05
-set balance_nets {}
-set unbalanced 0
-dict for {net members} $leaves {
-    if {[mean_of $members] <= $target + $late_window} continue
-    set leaf [$block findNet $net]
-    set driver [[$leaf getFirstOutput] getInst]
-    if {![regexp {^clock_(route|trim|delay)_} [$driver getName]]} continue
-    set input [[$driver findITerm A] getNet]
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    lappend balance_nets [$input getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $leaf
-    incr unbalanced
-}
-puts [format "trim: %d balance buffers of leaves more than %.2f ns above %.3f ns removed" $unbalanced $late_window $target]
-
-set trimmed [delay_early_leaves $leaves $target $trim_window sg13g2_buf_4 clock_trim]
-puts [format "trim: %d leaves more than %.2f ns below %.3f ns got a buffer" $trimmed $trim_window $target]
+set balance_nets [trim_leaves core_clk]
 # the port budgets follow the mean register arrival
 read_constraints $sdc_files
 unset_case_analysis [get_ports scan_en]

@@ -3,8 +3,9 @@ source flow/lib/reports.tcl
 source flow/column/setup.tcl
 set_thread_count 8
 
-set input 5_5_eco
-set output 5_6_last
+# a round of its own reads the round before
+set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "5_5_eco"}]
+set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "5_6_last"}]
 
 # the Liberty fanout limit, which binds clock nets too
 set clock_max_fanout 8
@@ -40,6 +41,14 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# The last round's own routing moves clock wires too: on the trial build of 73b07ac it
+# detoured two clock nets (527 to 806 um and 764 to 378 um), which took the register spread
+# from 0.214 to 0.307 ns at slow. The leaves are trimmed as in the ECO rounds, and the round
+# runs twice, the second on the extracted wires of the first.
+set balance_nets [trim_leaves core_clk]
+read_constraints $sdc_files
+unset_case_analysis [get_ports scan_en]
 
 proc family_sizes {inst} {
     set master [[$inst getMaster] getName]
@@ -296,6 +305,9 @@ foreach inst [$block getInsts] {
             dict set nets [$net getName] 1
         }
     }
+}
+foreach name $balance_nets {
+    dict set nets $name 1
 }
 foreach name [dict keys $nets] {
     set wire [[$block findNet $name] getWire]
