@@ -145,7 +145,7 @@ $(COLUMN)/5_5_eco.odb: $(COLUMN)/5_5_eco.inputs
 $(COLUMN)/5_6_last.odb: $(COLUMN)/5_6_last.inputs
 	$(call openroad,flow/column/last_round.tcl,$(COLUMN)/logs/5_6_extract.log,STEP=extract)
 	$(call openroad,flow/column/last_round.tcl,$(COLUMN)/logs/5_6_last.log,STEP=repair)
-# the last round again, on the extracted wires of the first, whose routing moved clock and
+# the last round again, on the extracted wires of the first, whose routing can move clock and
 # SRAM input wires
 $(COLUMN)/5_7_last.odb: $(COLUMN)/5_7_last.inputs
 	$(call openroad,flow/column/last_round.tcl,$(COLUMN)/logs/5_7_extract.log,STEP=extract INPUT=5_6_last OUTPUT=5_7_last)

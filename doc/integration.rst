@@ -285,11 +285,11 @@ driver). Sign-off's
 clock check of the array signoff run, third pass, gives the mean arrival at
 the port registers as 3.714 ns for ``core_clk`` and 0.456 ns for
 ``reg_clk`` at slow. For the release run they are 3.438 ns and 0.410 ns
-(array signoff run, release run). Each column's tree is balanced by its
-flow with the ``sg13g2_buf_16`` of the array's trunk on its ``core_clk``
-pin, the driver that it has here, while its sign-off and its views keep
-the specification's ``sg13g2_buf_4`` (specification, section Boundary
-conditions).
+(array signoff run, release run). Each column's ``core_clk`` pin drives only
+a ``sg13g2_buf_16`` beside the pin, so the cell that drives the pin, the
+array's trunk buffer here or the specification's ``sg13g2_buf_4`` in the
+column's own constraint set, moves every register of the column by the same
+delay (specification, section Boundary conditions).
 
 The constraints limit the slew on clock paths to 0.3 ns. The array's
 ``core_clk`` pin drives only a ``sg13g2_buf_16`` beside the pin, from which

@@ -18,12 +18,11 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# The core_clk pin stands on the south edge, and its net ran about 1 mm to the macro tree's root
-# buffer near the middle of the core, with the macro tree's first delay buffer on the way. With the
-# constraint set's sg13g2_buf_4 at the pin, that wire took the root buffer's input to 0.325 ns at
-# slow in sign-off's extraction, against the SDC's 0.3 ns clock-path limit. A clock input buffer
-# beside the pin is now the port's one load, and both branches start from it, so the pin sees one
-# buffer input whichever cell drives it, alone or in context.
+# The core_clk pin stands on the south edge, about 1 mm from the root of the register tree near
+# the middle of the core, with the macro tree's first delay buffer on the way. A clock input
+# buffer beside the pin is the port's one load and drives that wire, and both branches start from
+# it, so the pin sees one buffer input whichever cell drives it, alone or in context, and the
+# wire's slew is set by the buffer against the SDC's 0.3 ns clock-path limit.
 set block [ord::get_db_block]
 set port_term [$block findBTerm core_clk]
 set port_net [$port_term getNet]
@@ -44,15 +43,14 @@ foreach iterm $loads {
 [$input_inst findITerm X] connect $input_net
 puts "clock: clock input buffer $clock_input_cell at the core_clk pin drives [llength $loads] loads"
 
-# The input buffer's net runs the 1 mm to the root. At the minimum width that wire alone
-# (912 ohm, 0.29 pF at slow) took the root buffer's input to 0.301 to 0.314 ns in context
-# (make clock-slew, release 1.1), so it gets a rule of three times the width and about twice the
-# spacing. create_ndr refused a list of three layers (ODB-1006), so Metal2 is listed too.
+# The input buffer's net runs the 1 mm to the root. At the minimum width that wire alone is about
+# 912 ohm and 0.29 pF at slow, so it gets a rule of three times the width and about twice the
+# spacing. create_ndr refuses a list of three layers (ODB-1006), so Metal2 is listed too.
 create_ndr -name clock_input -width {Metal2:0.6 Metal3:0.6 Metal4:0.6 Metal5:0.6} \
     -spacing {Metal2:0.42 Metal3:0.42 Metal4:0.48 Metal5:0.42}
 assign_ndr -ndr clock_input -net [$input_net getName]
-# Its supply pins are joined here, since global_connect passes over a cell kept from repair
-# (sign-off's grid check found them on no net on the trial build of 73b07ac).
+# Its supply pins are joined before it is kept from repair, since global_connect passes over
+# such a cell (ODB-0383).
 global_connect
 set_dont_touch [get_cells clock_input]
 set_dont_touch [get_nets clock_input_net]

@@ -42,10 +42,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The last round's own routing moves clock wires too: on the trial build of 73b07ac it
-# detoured two clock nets (527 to 806 um and 764 to 378 um), which took the register spread
-# from 0.214 to 0.307 ns at slow. The leaves are trimmed as in the ECO rounds, and the round
-# runs twice, the second on the extracted wires of the first.
+# The last round's own routing can move clock wires and SRAM input wires by hundreds of microns,
+# which changes the leaves' arrivals and the SRAM pins' slew. The leaves are trimmed as in the ECO
+# rounds, and the round runs twice, the second on the extracted wires of the first.
 set balance_nets [trim_leaves core_clk]
 read_constraints $sdc_files
 unset_case_analysis [get_ports scan_en]

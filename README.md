@@ -125,12 +125,12 @@ and Liberty by OpenROAD, each SDC by OpenSTA on the netlist and SPEF, where no
 object may be unmatched, `check_setup` must be clean, every port must keep
 the slack that it has on the layout and the driving cell that the signed-off
 constraint set gives it, and the GDS by KLayout. The column's constraints
-carry the specification's `sg13g2_buf_4` on `core_clk`, as sign-off reads
-them, and not the flow's in-context `sg13g2_buf_16`. `make
+carry the specification's `sg13g2_buf_4` on `core_clk`, which the column's
+flow and sign-off read as well. `make
 handoff-bad` shows each read-back failing on a bad input. In the release run,
 `make -j4 handoff` took 133 seconds, and every read-back passed. `make own-checks`
 runs the project's own checks (flat timing, the per-port table in both modes, the clock tree
-over both levels, the slew at every clock tree pin in each mode and corner, TopMetal2 spacing, the summed IR drop, the scan shift and
+over both levels, the slew at every clock tree pin in each mode and corner, over both levels flat and in the column alone under its own constraint set, TopMetal2 spacing, the summed IR drop, the scan shift and
 the four-state reset simulations), and `make own-checks-bad` shows each of
 them failing on a bad input. `make antenna-strict` runs the array's GDS
 through a stricter copy of the kit's antenna deck, made at run time, which
