@@ -121,7 +121,9 @@ $(COLUMN)/5_6_last.inputs: $(COLUMN)/5_5_eco.odb flow/column/last_round.tcl $(CO
 	$(stamp)
 $(COLUMN)/5_7_last.inputs: $(COLUMN)/5_6_last.odb flow/column/last_round.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
-$(COLUMN)/final.inputs: $(COLUMN)/5_7_last.odb flow/final.tcl $(COLUMN_SETUP) FORCE
+$(COLUMN)/5_8_fix.inputs: $(COLUMN)/5_7_last.odb flow/column/eco_fix.tcl $(COLUMN_SETUP) FORCE
+	$(stamp)
+$(COLUMN)/final.inputs: $(COLUMN)/5_8_fix.odb flow/final.tcl $(COLUMN_SETUP) FORCE
 	$(stamp)
 
 $(COLUMN)/5_1_grt.odb: $(COLUMN)/5_1_grt.inputs
@@ -150,12 +152,15 @@ $(COLUMN)/5_6_last.odb: $(COLUMN)/5_6_last.inputs
 $(COLUMN)/5_7_last.odb: $(COLUMN)/5_7_last.inputs
 	$(call openroad,flow/column/last_round.tcl,$(COLUMN)/logs/5_7_extract.log,STEP=extract INPUT=5_6_last OUTPUT=5_7_last)
 	$(call openroad,flow/column/last_round.tcl,$(COLUMN)/logs/5_7_last.log,STEP=repair INPUT=5_6_last OUTPUT=5_7_last)
+# the last ECO: the cells that sign-off found driving a pin over a transition limit, sized up by name
+$(COLUMN)/5_8_fix.odb: $(COLUMN)/5_8_fix.inputs
+	$(call openroad,flow/column/eco_fix.tcl,$(COLUMN)/logs/5_8_fix.log)
 $(COLUMN)/final.odb: $(COLUMN)/final.inputs
-	$(call openroad,flow/final.tcl,$(COLUMN)/logs/6_final.log,LEVEL=column SOURCE=5_7_last)
+	$(call openroad,flow/final.tcl,$(COLUMN)/logs/6_final.log,LEVEL=column SOURCE=5_8_fix)
 $(COLUMN)/final.gds: $(COLUMN)/final.odb
 	$(call stream,$(COLUMN),cgra_column,$(SRAM_GDS))
 
-route-column: $(COLUMN)/5_7_last.odb
+route-column: $(COLUMN)/5_8_fix.odb
 final-column: $(COLUMN)/final.gds
 
 # column views from the routed column, each timing view in a session of its own
@@ -370,7 +375,7 @@ clean:
 OWN ?= $(BUILD)/own
 export OWN_VIEWS := $(OWN)/views
 PYTHON_EXE ?= python3
-level_dbs = $(wildcard $(foreach stage,final 5_7_last 5_6_last 5_5_eco 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
+level_dbs = $(wildcard $(foreach stage,final 5_8_fix 5_7_last 5_6_last 5_5_eco 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/$(stage).odb))
 newest_db = $(if $(call level_dbs,$(1)),$$(ls -t $(call level_dbs,$(1)) | head -1))
 
 .PHONY: own-views own-views-placed flat-timing port-table clock-tree clock-slew tm2-spacing ir-sum antenna-strict scan-shift reset-x own-checks own-checks-bad \

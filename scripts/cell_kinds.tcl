@@ -3,13 +3,13 @@ set directory [expr {[info exists ::env(DIRECTORY)] ? $::env(DIRECTORY) : "$::en
 set stages {2_floorplan 3_1_global 3_2_resize 3_3_timing 3_place 4_cts 5_1_grt 5_2_route 5_3_post 5_4_eco 5_5_eco final}
 set stages [linsert $stages end-1 5_6_last]
 if {$level eq "column"} {
-    set stages [linsert $stages end-1 5_7_last]
+    set stages [linsert $stages end-1 5_7_last 5_8_fix]
 }
 
 # kind, step, level, stages that run the step, instance name, master
 # A cell that appears in a stage whose scripts do not run the step that names it
 # matches no rule, so a stale or misplaced database stops the report.
-set repair_stages {5_1_grt 5_3_post 5_4_eco 5_5_eco 5_6_last 5_7_last}
+set repair_stages {5_1_grt 5_3_post 5_4_eco 5_5_eco 5_6_last 5_7_last 5_8_fix}
 set rules [list \
     [list "port buffers" "buffer_ports" * {3_1_global} {^(input|output)\d+$} {^sg13g2_buf_}] \
     [list "port buffers" "boundary buffers at the column pins, boundary.tcl" array {3_1_global} {^boundary_(in|out)_\d+$} {^sg13g2_buf_}] \

@@ -5,7 +5,7 @@ set_thread_count 4
 
 # the level's most recent database, since a stage that is being rebuilt leaves older ones behind
 set database ""
-foreach stage {final 5_7_last 5_6_last 5_5_eco 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place} {
+foreach stage {final 5_8_fix 5_7_last 5_6_last 5_5_eco 5_4_eco 5_3_post 5_2_route 5_1_grt 4_cts 3_place} {
     set file $build/$stage.odb
     if {[file exists $file] && ($database eq "" || [file mtime $file] > [file mtime $database])} {
         set database $file
