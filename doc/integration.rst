@@ -18,7 +18,10 @@ the fourth pass, turns the column's context memory (R90), which gives a
 that of release 1.4 (run record Release run 1.4: register files read in the
 issue cycle, hand-off constraints with the signed-off clock driver), built
 from a clean checkout with an empty build folder. Both levels pass sign-off,
-and every own check passes. ``signoff/pending`` is empty: each column's
+and every own check passes. Since then each column's clock pin has its own
+input buffer, and the column has been rebuilt and signed off alone (run
+record Run 7); the array has not been rebuilt on it, so the array's and the
+in-context figures below are release 1.4's, on the earlier column. ``signoff/pending`` is empty: each column's
 registers spread over 0.187 ns in context at slow, within the column's
 0.25 ns share of the clock budget (section Clocks), and the project's
 stricter antenna deck finds 2 gates at a ratio of 200.2, within the 220 that
@@ -294,15 +297,18 @@ delay (specification, section Boundary conditions).
 The constraints limit the slew on clock paths to 0.3 ns. The array's
 ``core_clk`` pin drives only a ``sg13g2_buf_16`` beside the pin, from which
 the trunk and a buffered branch to the array's register root start, so the
-chip's tree sees one buffer input at the pin. Inside each column the
-``core_clk`` pin drives about 1 mm of wire to the root of the column's
-macro tree, with the register tree's first buffer on the way. That net is
-routed with a rule of 0.6 um width, three times the minimum, since at the
-minimum width its wire alone took the root's input to 0.301 to 0.314 ns on
-release 1.1. On the release run's layout the own clock-slew check finds no
-clock pin over the limit in either mode at any corner: the worst is a
-register tree leaf buffer input in ``u_column_0`` at 0.198 ns at slow,
-0.166 ns at typical and 0.149 ns at fast.
+chip's tree sees one buffer input at the pin. Each column's ``core_clk`` pin
+likewise drives only a ``sg13g2_buf_16`` beside it, which drives about 1 mm
+of wire, 0.6 um wide, to the roots of the column's macro and register trees.
+On the column of run 7 alone, under its own constraint set with the
+``sg13g2_buf_4`` on the pin, the own clock-slew check finds no clock pin over
+the limit in either mode at any corner: the worst is 0.179 ns at slow,
+0.152 ns at typical and 0.140 ns at fast (runs/clean_run_7.rst). Over both
+levels flat it was last run on release 1.4, whose columns had no input
+buffer: the worst was a register tree leaf buffer input in ``u_column_0`` at
+0.198 ns at slow, 0.166 ns at typical and 0.149 ns at fast. The array has not
+been rebuilt on the buffered column, so the clock tree figures above are
+those of the earlier column.
 
 Resets
 ------

@@ -781,7 +781,7 @@ latency. SRAM clock pins may arrive early to give the read paths room, and they
 stay inside the insertion bound.
 
 Each column's flow balances its tree on the routed estimate and again in its
-ECO rounds on the extracted wires, timed with the constraint set's
+ECO rounds and both last rounds on the extracted wires, timed with the constraint set's
 ``sg13g2_buf_4`` on its ``core_clk`` pin, whose one load is the clock input
 buffer (section Boundary conditions). A leaf whose mean arrival
 lies more than 0.10 ns (routed estimate) or 0.16 ns (ECO rounds) below the

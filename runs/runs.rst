@@ -658,3 +658,33 @@ um2. A dash means the figure does not apply at that stage.
      - -
      - -
      - clean_run_6
+   * - Trial build of 73b07ac (placement of 6f84801)
+     - column
+     - signoff (FAIL: grid, ir, electrical; register spread 0.307 ns)
+     - +0.038
+     - -
+     - +0.062
+     - 0
+     - 0
+     - 402,124
+     - clean_run_7
+   * - Run 7, build of 93fd8d7 (clean clone, empty build folder)
+     - column
+     - signoff (FAIL: clocks, electrical)
+     - +0.040
+     - -
+     - +0.062
+     - 0
+     - 0
+     - -
+     - clean_run_7
+   * - Run 7, last ECO (6f6a9c6)
+     - column
+     - signoff (PASS, 29 checks); array not rebuilt
+     - +0.040
+     - -
+     - +0.062
+     - 0
+     - 0
+     - 403,318
+     - clean_run_7

@@ -23,16 +23,16 @@ column,bench_dpu_count,4
 column,bench_macs_per_cycle,16
 column,bench_samples_in_per_cycle,1
 column,bench_samples_out_per_cycle,1
-column,cell_area_um2,402652
+column,cell_area_um2,403318
 column,core_area_um2,1.11874e+06
 column,die_area_um2,1.14106e+06
 column,excepted_endpoints,128
 column,exceptions,6
-column,hold_slack_ns,0.061164
-column,max_delays_ns,15.7702
+column,hold_slack_ns,0.0619
+column,max_delays_ns,15.6733
 column,period_ns,8.7
-column,power_mw,25.6713
-column,setup_slack_ns,0.043762
+column,power_mw,25.835
+column,setup_slack_ns,0.04034
 column,synth_cells,20883
 column,timed_endpoints,11662
-column,wire_length_um,1.76803e+06
+column,wire_length_um,1.77919e+06

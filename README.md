@@ -11,12 +11,12 @@ port), with 15 SRAM macros in all.
 
 ![Array layout](doc/array_layout.png)
 
-The picture shows the routed array of the release run (made by
+The picture shows the routed array of the release run, on the earlier column (made by
 `scripts/layout_picture.py` from `build/array/final.gds`): the four columns at
 the north, each with its turned context memory along its west edge at the top
 and its operand bank pair at the southeast, the sample buffers and the program
 memory along the south edge, and the keep-out at the southeast corner. The
-column alone is in `doc/column_layout.png`.
+column alone, of run 7, is in `doc/column_layout.png`.
 
 **Release 1.4 is commit `6795f66`.** It was built from a clean clone with
 an empty build folder by one `make signoff` (runs/clean_run_6.rst). Both
@@ -25,12 +25,24 @@ levels ended in `SIGNOFF PASS`: the column with 29 checks and the array with
 then built and read back every view, and `make handoff-bad` saw each
 read-back refuse its bad input. `make antenna-strict`, run on the same GDS,
 found 2 gates at a ratio of 200.2, within the 220 that may stand. The
-commits after `6795f66` add the run's records and documents only. The
 earlier releases are listed in `runs/runs.rst`, each with its record.
 
-No item stands in `signoff/pending`. The thinnest margins are the column's
-setup at sign-off (+0.044 ns, from `win_e_in[0]` to an operand register of
-DPU 2) and flat hold at fast (+0.041 ns). Sign-off times the cells with the
+**The column has changed since release 1.4, and the array has not been
+rebuilt on it** (runs/clean_run_7.rst). Each column's `core_clk` pin now
+drives a `sg13g2_buf_16` beside it, because alone under its own constraint
+set the release 1.4 column had three clock pins over the SDC's 0.3 ns
+clock-path limit (0.325 ns at `clkbuf_0_core_clk/A` at slow). The column's
+last round runs twice, and a last ECO (`flow/column/eco_fix.tcl`) sizes up
+two cells by name. The column of commit `6f6a9c6` ends in `SIGNOFF PASS`
+with 29 checks (setup +0.040 ns, hold +0.062 ns), and the own clock-slew
+check on the column alone reads at most 0.179 ns at slow. The array, the own
+checks over both levels and the hand-off were not run on this column, so
+HEAD has no release: the array rows below and every in-context figure are
+release 1.4's, on the earlier column.
+
+No item stands in `signoff/pending`. On release 1.4 the thinnest margins
+were the column's setup at sign-off (+0.044 ns, from `win_e_in[0]` to an
+operand register of DPU 2) and flat hold at fast (+0.041 ns). Sign-off times the cells with the
 flow platform's copy of the kit's slow Liberty (revision 0.1.3), while the
 flow, the own checks and the hand-off's views and read-back take the kit's
 own (revision 0.1.4). With the kit's Liberty the column alone misses setup
@@ -54,32 +66,36 @@ freeze, two for failing checks of the second pass and one for a failing test:
 ## Targets and results
 
 A run named "release run" is the release 1.4 run of commit `6795f66`
-(runs/clean_run_6.rst), from a clean clone with an empty build folder. Its
-sign-off figures are those in `runs/signoff.csv`.
+(runs/clean_run_6.rst), from a clean clone with an empty build folder. A run
+named "run 7" is the column of commit `6f6a9c6`, built from a clean clone of
+`93fd8d7` with the last ECO added (runs/clean_run_7.rst). `runs/signoff.csv`
+holds the column's sign-off figures of run 7 and the array's of the release
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run, release run) |
 | DPU cells per column | 4 (3 to 5 accepted) | 4 | first synthesis |
-| Column cells | about 16,500 (corrected plan in the specification) | 20,883 at synthesis, 29,332 placed | column signoff run, release run |
+| Column cells | about 16,500 (corrected plan in the specification) | 20,883 at synthesis, 29,331 placed | column signoff run, run 7 |
 | Array top cells (own) | about 14,000 (corrected plan in the specification) | 7,426 at synthesis, 13,764 placed | array signoff run, release run |
 | Column outline | about 1:2.5 at 52%, die at most 1,150,000 um2 | 679.2 x 1,680 um (1:2.47), 1,141,056 um2 | column signoff run, release run |
 | Die outline | about 1.3:1 at 50%, at most 6,020,000 um2 | 2,816.8 x 2,124 um (1.33:1), 5,982,883 um2 | array signoff run, release run |
 | Channels between columns | at most 20 um | 19.68 um | array floorplan check, release run |
-| Column setup, slow, extracted | met | +0.044 ns | column signoff run, release run |
-| Column hold, fast, extracted | met | +0.061 ns | column signoff run, release run |
+| Column setup, slow, extracted | met | +0.040 ns | column signoff run, run 7 |
+| Column hold, fast, extracted | met | +0.062 ns | column signoff run, run 7 |
 | Array setup and hold, extracted (columns by their views) | met | setup +0.609 ns at slow, hold +0.097 ns at fast | array signoff run, release run |
-| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | column alone 2.010 ns mean and 0.185 ns at slow; in context 1.913 to 1.914 ns and 0.187 ns | column signoff run and own checks, release run |
+| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | column alone 1.917 ns mean and 0.203 ns at slow (run 7); in context 1.913 to 1.914 ns and 0.187 ns on the earlier column (release run) | column signoff run, run 7; own checks, release run |
 | Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 3.706 ns and 0.216 ns at slow | own checks, release run |
-| Clock-path slew, every clock tree pin over both levels | at most 0.3 ns (SDC) | 0.198 ns at slow, 0.166 ns at typical, 0.149 ns at fast, all at a register tree leaf buffer of `u_column_0` | own checks, release run |
+| Clock-path slew, every clock tree pin over both levels | at most 0.3 ns (SDC) | 0.198 ns at slow, 0.166 ns at typical, 0.149 ns at fast, all at a register tree leaf buffer of `u_column_0`, on the earlier column | own checks, release run |
+| Clock-path slew, every clock pin of the column alone under its own constraints | at most 0.3 ns (SDC) | 0.179 ns at slow, 0.152 ns at typical, 0.140 ns at fast | own clock-slew check, run 7 |
 | Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.240 ns at slow, hold +0.041 ns at fast; shift setup +6.822 ns, hold +0.041 ns | own checks, release run |
 | Column port budgets in context | every port within its budget | func 41 of 41 rows, shift 33 of 33; worst lane feedthrough 1.297 ns against 1.40 ns (doc/port_table.rst) | own checks, release run |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | own checks, release run |
-| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.067%, array 0.127%, summed 0.08% | signoff runs and own checks, release run |
+| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.067% (run 7 and release run), array 0.127%, summed 0.08% | signoff runs and own checks, release run |
 | Coverage | 90% of lines and branches | column 100% and 99.0%, array 97.9% and 96.1% | signoff runs, release run |
 | Mutants | 26 of 30, 14 of 20 in control | column 30 and 19, array 29 and 18 | signoff runs, release run |
-| DRC and LVS | clean | column clean, array clean | signoff runs, release run |
-| Power on the workload | (none given) | array 131.9 mW with its four columns, one column 25.67 mW, at typical | signoff runs, release run |
+| DRC and LVS | clean | column clean (run 7 and release run), array clean (release run) | signoff runs |
+| Power on the workload | (none given) | array 131.9 mW with its four columns (release run), one column 25.83 mW (run 7), at typical | signoff runs |
 
 The run records are in `runs/`, each with the commit that adds it.
 `runs/signoff.csv` holds the figures of the last recorded full run of each
