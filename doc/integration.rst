@@ -15,17 +15,13 @@ a layout names the run that gave it. The third pass had the column at
 720 x 1,580 um and the die at 2,980 x 1,998 um. The present design, first built in
 the fourth pass, turns the column's context memory (R90), which gives a
 679.2 x 1,680 um column and a 2,816.8 x 2,124 um die. The release run is
-that of release 1.4 (run record Release run 1.4: register files read in the
-issue cycle, hand-off constraints with the signed-off clock driver), built
-from a clean checkout with an empty build folder. Both levels pass sign-off,
-and every own check passes. Since then each column's clock pin has its own
-input buffer, and the column has been rebuilt and signed off alone (run
-record Run 7); the array has not been rebuilt on it, so the array's and the
-in-context figures below are release 1.4's, on the earlier column. ``signoff/pending`` is empty: each column's
-registers spread over 0.187 ns in context at slow, within the column's
-0.25 ns share of the clock budget (section Clocks), and the project's
-stricter antenna deck finds 2 gates at a ratio of 200.2, within the 220 that
-may stand.
+that of release 1.5 (run record Release run 1.5), built from a clean
+checkout with an empty build folder. Both levels pass sign-off, and every
+own check passes. ``signoff/pending`` is empty: each column's registers
+spread over 0.215 ns in context at slow, within the column's 0.25 ns share
+of the clock budget (section Clocks), and the project's stricter antenna
+deck finds 4 gates (2 in the top, 2 in the column) at ratios of 200.1 to
+204.9, within the 220 that may stand.
 
 Outline
 -------
@@ -39,28 +35,25 @@ The views are drawn in R0, with the columns along the north edge.
    * - Item
      - Value
    * - Die
-     - 2,812.96 x 2,124 um (1.32:1), 5,974,727 um\ :sup:`2`
+     - 2,816.8 x 2,124 um (1.33:1), 5,982,883 um\ :sup:`2`
    * - Columns
      - ``u_column_0`` to ``u_column_3`` in R0, west to east, at
-       x = 19.68 + 697.92c um, with their south edges at y = 423.36 um and
+       x = 19.68 + 698.88c um, with their south edges at y = 420.84 um and
        19.68 um channels between them
    * - Margins outside the columns
-     - 19.68 um west, 21.28 um east, 20.64 um north
+     - 19.68 um west, 21.28 um east, 23.16 um north
    * - South band
-     - y = 3.78 to 423.36 um, with the top's logic, the two sample buffers
-       and the program memory (pins north, x = 5.22 to 2,071.14 um on the
-       third pass)
+     - y = 3.78 to 420.84 um, with the top's logic, the two sample buffers
+       and the program memory (pins north, macros from x = 5.22 to
+       2,071.14 um)
    * - Keep-out
      - 354 x 354 um at the southeast corner
    * - Routing layers
      - signals on Metal2 to TopMetal1, supply on TopMetal2
 
-The die, the column positions, the band and the keep-out are those of the
-array floorplan in the run record
-Floorplan at the planned aspect (``floorplan: own area 522874 um2, band 417.7
-um at 50%, die 2813 x 2124 um, keep-out 354.0 um``), which was made from the
-synthesized netlist that the fourth pass also builds from. The fourth pass and the release run were built on
-this outline (the same line in its floorplan log).
+The die and the column positions are those of the release run's final DEF,
+and its array floorplan log gives ``floorplan: own area 522874 um2, band
+417.1 um at 50%, die 2817 x 2124 um, keep-out 354.0 um``.
 
 Pins
 ----
@@ -84,8 +77,8 @@ two layers of that edge, in the order listed.
      - ``si_valid``, ``si_ready``, ``si_data[0]`` to ``si_data[31]``
      - 34
      - Metal3, Metal5
-     - 5.83 average
-     - y = 218.0 to 410.3
+     - 5.75 average
+     - y = 218.0 to 407.8
    * - east
      - ``so_valid``, ``so_ready``, ``so_data[0]`` to ``so_data[31]``
      - 34
@@ -97,42 +90,43 @@ two layers of that edge, in the order listed.
        ``test_mode``, ``scan_en``, ``core_rst_n``
      - 21
      - Metal2, Metal4
-     - 8.47 average
-     - x = 2,095.2 to 2,264.6
+     - 8.57 average
+     - x = 2,095.2 to 2,266.6
    * - south
      - ``core_clk``
      - 1
      - Metal4
      -
-     - x = 2,269.92
+     - x = 2,271.84
    * - south
      - ``reg_clk``
      - 1
      - Metal4
      -
-     - x = 2,273.28
+     - x = 2,275.20
    * - south
      - ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr``,
        ``reg_wdata``, ``reg_rdata``, each bus from bit 0
      - 84
      - Metal2, Metal4
-     - 2.07 average
-     - x = 2,276.2 to 2,448.0
+     - 2.09 average
+     - x = 2,278.1 to 2,451.8
 
 Signal pins are 1.0 um deep and 0.4 um wide, and the two clock pins 0.6 um
 wide. West and east pins stand on the 0.42 um track grid and south pins on
 the 0.48 um grid, so an average pitch is met by steps of whole tracks. The
 ``si_`` pins fill the west edge from 20 um above buffer 0 up to the columns'
 10 um halo. The ``so_`` pins start 2 um above the keep-out and end below the
-columns' halo (y = 413.36 um). The south pins fill the stretch from 20 um
+columns' halo (y = 410.84 um). The south pins fill the stretch from 20 um
 east of the program memory to 10 um west of the keep-out, with the clocks in
 its middle.
 
-These positions follow from the floorplan settings and the macro positions,
-which lie on the same grid as in the third pass, where the same computation
-gives the pins of that die to the track. The fourth pass's floorplan check finds every
-pin on its edge and the ``so_`` pins above the keep-out. Its positions were
-not compared pin by pin with the final DEF.
+The positions are read from the release run's final DEF of the array, at the
+first and last pin of each group, with the average pitch over the group
+between them; the pins in between were not read one by one. The array's
+floorplan check, run on the release run's placed array, finds all 175 pins on
+their edges, the ``so_`` pins above the keep-out and the south pins between
+the program memory (2,071.1 um) and the keep-out (2,462.8 um).
 
 Keep-out
 --------
@@ -212,11 +206,11 @@ budget on top of the 3%.
    * - Array, worst rail
      - 1.5%
      - 0.063% (array signoff run)
-     - 0.127% (array signoff run, release run)
+     - 0.126% (array signoff run, release run)
    * - Summed at the column pins
      - 3%
      - 0.08%, 0.92 mV on ``VDD`` and 0.78 mV on ``VSS`` (own checks)
-     - 0.08%, 0.96 mV on ``VDD`` and 1.01 mV on ``VSS`` (own checks, release run)
+     - 0.08%, 0.89 mV on ``VDD`` and 1.01 mV on ``VSS`` (own checks, release run)
 
 Clocks
 ------
@@ -266,28 +260,26 @@ with SRAM clock pins counted for insertion and not for skew.
      - 5.1 ns
      - 4.036 ns
      - 1.763 ns
-     - 3.706 ns
-     - 1.695 ns
+     - 3.875 ns
+     - 1.755 ns
    * - Skew over both levels
      - 0.6 ns
      - 0.260 ns
      - 0.128 ns
-     - 0.216 ns
-     - 0.128 ns
+     - 0.287 ns
+     - 0.150 ns
    * - Skew inside each column, from its pin
      - 0.25 ns
      - (not listed)
      - (not listed)
-     - 0.187 ns
-     - 0.110 ns
+     - 0.215 ns
+     - 0.119 ns
 
 The figures are from the own clock-tree check of each pass (run records Own
-checks on the final layout, third pass, and Release run 1.4: register files
-read in the issue cycle, hand-off constraints with the signed-off clock
-driver). Sign-off's
+checks on the final layout, third pass, and Release run 1.5). Sign-off's
 clock check of the array signoff run, third pass, gives the mean arrival at
 the port registers as 3.714 ns for ``core_clk`` and 0.456 ns for
-``reg_clk`` at slow. For the release run they are 3.438 ns and 0.410 ns
+``reg_clk`` at slow. For the release run they are 3.538 ns and 0.413 ns
 (array signoff run, release run). Each column's ``core_clk`` pin drives only
 a ``sg13g2_buf_16`` beside the pin, so the cell that drives the pin, the
 array's trunk buffer here or the specification's ``sg13g2_buf_4`` in the
@@ -300,15 +292,12 @@ the trunk and a buffered branch to the array's register root start, so the
 chip's tree sees one buffer input at the pin. Each column's ``core_clk`` pin
 likewise drives only a ``sg13g2_buf_16`` beside it, which drives about 1 mm
 of wire, 0.6 um wide, to the roots of the column's macro and register trees.
-On the column of run 7 alone, under its own constraint set with the
-``sg13g2_buf_4`` on the pin, the own clock-slew check finds no clock pin over
-the limit in either mode at any corner: the worst is 0.179 ns at slow,
-0.152 ns at typical and 0.140 ns at fast (runs/clean_run_7.rst). Over both
-levels flat it was last run on release 1.4, whose columns had no input
-buffer: the worst was a register tree leaf buffer input in ``u_column_0`` at
-0.198 ns at slow, 0.166 ns at typical and 0.149 ns at fast. The array has not
-been rebuilt on the buffered column, so the clock tree figures above are
-those of the earlier column.
+With the ``sg13g2_buf_4`` on the pin, the column alone under its own
+constraint set has no clock pin over the limit in either mode at any corner:
+the worst is 0.179 ns at slow, 0.152 ns at typical and 0.140 ns at fast. Over
+both levels flat the worst pins are those of ``u_column_0`` at the same
+figures, a register of the context unit at slow and a register tree leaf
+buffer input at typical and fast (own clock-slew check, release run).
 
 Resets
 ------
@@ -460,7 +449,7 @@ Power is sign-off's figure on the workload run (``test=workload``, the
 four-tap complex FIR at one sample in and one out per cycle, 30,158.55 ns) in
 functional mode at the typical corner (1.20 V, 25 C), with ``core_clk`` at
 8.70 ns and ``reg_clk`` at 40 ns. The activity is annotated on every pin of
-the top's netlist (42,993 pins on the release run).
+the top's netlist (43,038 pins on the release run).
 
 .. list-table::
    :header-rows: 1
@@ -482,10 +471,10 @@ the top's netlist (42,993 pins on the release run).
      - 23.04 mW
      - array signoff run, third pass, per-instance table
    * - Array on the workload, release run
-     - 131.9 mW at typical
+     - 132.5 mW at typical
      - array signoff run, release run
    * - One column, release run
-     - 25.67 mW at typical
+     - 25.83 mW at typical
      - column signoff run, release run
 
 Hand-off views
@@ -560,7 +549,7 @@ plain sum of 13.66 ns. The per-port table and flat timing are added whether
 they meet their limits or not; on the release run both meet every limit.
 
 Nothing in ``build/`` is committed. Every view is rebuilt from the checkout by
-``make``. In the release run, ``make -j4 handoff`` took 133 s.
+``make``. In the release run, ``make -j4 handoff`` took 267 s.
 
 Estimates
 ---------

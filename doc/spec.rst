@@ -966,13 +966,13 @@ A count is of placed standard cells without fill, antenna diodes included.
      - 20,754
      - 7,224
      - 27,978
-     - 29,332 (release 1.4 run, from 20,883 at synthesis; 28,777 on release 1.3)
+     - 29,331 (release 1.5 run, from 20,883 at synthesis; 29,332 on release 1.4)
    * - Array top's own cells
      - 14,000
      - 7,426
      - 5,186
      - 12,612
-     - 13,764 (release 1.4 run; 13,787 on release 1.3)
+     - 13,793 (release 1.5 run; 13,764 on release 1.4)
 
 ``DPU_COUNT`` stays at 4. The throughput of 16 multiply-accumulates and one
 sample in and out per cycle needs four DPUs in each of the four columns, and 3

@@ -688,3 +688,43 @@ um2. A dash means the figure does not apply at that stage.
      - 0
      - 403,318
      - clean_run_7
+   * - Release run 1.5 (464ef06, clean clone, empty build folder)
+     - column
+     - signoff (PASS, 29 checks)
+     - +0.040
+     - -
+     - +0.062
+     - 0
+     - 0
+     - 403,318
+     - clean_run_8
+   * - Release run 1.5
+     - array
+     - signoff (PASS, 30 checks)
+     - +0.672
+     - -
+     - +0.068
+     - 0
+     - 0
+     - 252,592
+     - clean_run_8
+   * - Release run 1.5, own checks
+     - both
+     - final (every check PASS; column skew in context 0.215 ns at slow)
+     - +0.313
+     - 0
+     - +0.034
+     - -
+     - -
+     - -
+     - clean_run_8
+   * - Release run 1.5, make antenna-strict
+     - array GDS
+     - final (PASS: 4 gates at 200.1 to 204.9, within 220)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_8

@@ -4,20 +4,20 @@ array,bench_dpu_count,4
 array,bench_macs_per_cycle,16
 array,bench_samples_in_per_cycle,1
 array,bench_samples_out_per_cycle,1
-array,cell_area_um2,247733
+array,cell_area_um2,252592
 array,core_area_um2,5.88889e+06
 array,die_area_um2,5.98288e+06
 array,excepted_endpoints,344
 array,exceptions,16
-array,hold_slack_ns,0.097272
+array,hold_slack_ns,0.067684
 array,macs_per_cycle_margin,0
 array,max_delays_ns,8.7
 array,period_ns,8.7
-array,power_mw,131.899
-array,setup_slack_ns,0.609386
+array,power_mw,132.54
+array,setup_slack_ns,0.672314
 array,synth_cells,7426
 array,timed_endpoints,10628
-array,wire_length_um,1.36838e+06
+array,wire_length_um,1.39336e+06
 column,bench_cycles,3447
 column,bench_dpu_count,4
 column,bench_macs_per_cycle,16

@@ -11,46 +11,43 @@ port), with 15 SRAM macros in all.
 
 ![Array layout](doc/array_layout.png)
 
-The picture shows the routed array of the release run, on the earlier column (made by
+The picture shows the routed array of release 1.5 (made by
 `scripts/layout_picture.py` from `build/array/final.gds`): the four columns at
 the north, each with its turned context memory along its west edge at the top
 and its operand bank pair at the southeast, the sample buffers and the program
 memory along the south edge, and the keep-out at the southeast corner. The
-column alone, of run 7, is in `doc/column_layout.png`.
+column alone is in `doc/column_layout.png`.
 
-**Release 1.4 is commit `6795f66`.** It was built from a clean clone with
-an empty build folder by one `make signoff` (runs/clean_run_6.rst). Both
-levels ended in `SIGNOFF PASS`: the column with 29 checks and the array with
-30. Every own check passed, so `make signoff` exited 0. `make -j4 handoff`
-then built and read back every view, and `make handoff-bad` saw each
-read-back refuse its bad input. `make antenna-strict`, run on the same GDS,
-found 2 gates at a ratio of 200.2, within the 220 that may stand. The
-earlier releases are listed in `runs/runs.rst`, each with its record.
+**Release 1.5 is commit `464ef06`.** It was built from a clean clone with
+an empty build folder by one `make signoff` (runs/clean_run_8.rst), which ran
+every stage of both levels as committed, the column's last ECO stage
+(`5_8_fix`) among them. Both levels ended in `SIGNOFF PASS`: the column with
+29 checks and the array with 30. Every own check passed, the clock-path slew
+over both levels flat and of the column alone under its own constraint set
+in both modes at every corner among them, so `make signoff` exited 0.
+`make -j4 handoff` then built and read back every view, `make handoff-bad`
+saw each read-back refuse its bad input, and `make own-checks-bad` saw each
+own check fail on its bad input. `make antenna-strict`, run on the same GDS,
+found 4 gates (2 in the top and 2 in the column) at ratios of 200.1 to
+204.9, within the 220 that may stand. The earlier releases are listed in
+`runs/runs.rst`, each with its record.
 
-**The column has changed since release 1.4, and the array has not been
-rebuilt on it** (runs/clean_run_7.rst). Each column's `core_clk` pin now
-drives a `sg13g2_buf_16` beside it, because alone under its own constraint
-set the release 1.4 column had three clock pins over the SDC's 0.3 ns
-clock-path limit (0.325 ns at `clkbuf_0_core_clk/A` at slow). The column's
-last round runs twice, and a last ECO (`flow/column/eco_fix.tcl`) sizes up
-two cells by name. The column of commit `6f6a9c6` ends in `SIGNOFF PASS`
-with 29 checks (setup +0.040 ns, hold +0.062 ns), and the own clock-slew
-check on the column alone reads at most 0.179 ns at slow. The array, the own
-checks over both levels and the hand-off were not run on this column, so
-HEAD has no release: the array rows below and every in-context figure are
-release 1.4's, on the earlier column.
+Each column's `core_clk` pin drives a `sg13g2_buf_16` beside it, so the
+clock-path slew of the column alone, with the specification's `sg13g2_buf_4`
+at the pin, stays within the SDC's 0.3 ns (0.179 ns at slow). The column's
+last ECO stage (`flow/column/eco_fix.tcl`) sizes up two cells by instance
+name, and the names fit the layout that the committed flow builds: on
+another layout the stage stops and the build fails.
 
-No item stands in `signoff/pending`. On release 1.4 the thinnest margins
-were the column's setup at sign-off (+0.044 ns, from `win_e_in[0]` to an
-operand register of DPU 2) and flat hold at fast (+0.041 ns). Sign-off times the cells with the
-flow platform's copy of the kit's slow Liberty (revision 0.1.3), while the
-flow, the own checks and the hand-off's views and read-back take the kit's
-own (revision 0.1.4). With the kit's Liberty the column alone misses setup
-on that path by 0.025 to 0.029 ns at slow under its own budgets, on the
-hand-off's parasitics and on sign-off's. In the array the lane inputs to a
-register take at most 4.343 ns of their 5.5 ns budget
-(`doc/port_table.rst`), and flat timing over both levels, with the kit's
-Liberty, meets setup by 0.240 ns at slow.
+No item stands in `signoff/pending`. On release 1.5 the thinnest margins
+are the column's setup at sign-off (+0.040 ns, from the west lane hop of
+lane 1 to `win_w_out[25]`) and flat hold at fast (+0.034 ns). Sign-off times
+the cells with the flow platform's copy of the kit's slow Liberty (revision
+0.1.3), while the flow, the own checks and the hand-off's views and
+read-back take the kit's own (revision 0.1.4). With the kit's Liberty the
+column alone under its own constraint set meets setup at slow by +0.024 ns
+on the same path, on sign-off's parasitics, and flat timing over both
+levels meets setup by +0.313 ns at slow.
 
 **RTL freeze** is declared at commit `cb3720f` (the column and array RTL at
 full size). From freeze on, coverage runs in CI, and an RTL change needs a
@@ -65,37 +62,35 @@ freeze, two for failing checks of the second pass and one for a failing test:
 
 ## Targets and results
 
-A run named "release run" is the release 1.4 run of commit `6795f66`
-(runs/clean_run_6.rst), from a clean clone with an empty build folder. A run
-named "run 7" is the column of commit `6f6a9c6`, built from a clean clone of
-`93fd8d7` with the last ECO added (runs/clean_run_7.rst). `runs/signoff.csv`
-holds the column's sign-off figures of run 7 and the array's of the release
-run.
+Every figure below is from the release 1.5 run of commit `464ef06`
+(runs/clean_run_8.rst), one `make signoff` from a clean clone with an empty
+build folder. `runs/signoff.csv` holds that run's sign-off figures of both
+levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column signoff run, release run) |
+| Throughput, sustained FIR | 16 MACs, 1 sample in and 1 out per cycle | 16 MACs, 1.0 in, 1.0 out per cycle | testbench run workload (column and array signoff runs) |
 | DPU cells per column | 4 (3 to 5 accepted) | 4 | first synthesis |
-| Column cells | about 16,500 (corrected plan in the specification) | 20,883 at synthesis, 29,331 placed | column signoff run, run 7 |
-| Array top cells (own) | about 14,000 (corrected plan in the specification) | 7,426 at synthesis, 13,764 placed | array signoff run, release run |
-| Column outline | about 1:2.5 at 52%, die at most 1,150,000 um2 | 679.2 x 1,680 um (1:2.47), 1,141,056 um2 | column signoff run, release run |
-| Die outline | about 1.3:1 at 50%, at most 6,020,000 um2 | 2,816.8 x 2,124 um (1.33:1), 5,982,883 um2 | array signoff run, release run |
-| Channels between columns | at most 20 um | 19.68 um | array floorplan check, release run |
-| Column setup, slow, extracted | met | +0.040 ns | column signoff run, run 7 |
-| Column hold, fast, extracted | met | +0.062 ns | column signoff run, run 7 |
-| Array setup and hold, extracted (columns by their views) | met | setup +0.609 ns at slow, hold +0.097 ns at fast | array signoff run, release run |
-| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | column alone 1.917 ns mean and 0.203 ns at slow (run 7); in context 1.913 to 1.914 ns and 0.187 ns on the earlier column (release run) | column signoff run, run 7; own checks, release run |
-| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 3.706 ns and 0.216 ns at slow | own checks, release run |
-| Clock-path slew, every clock tree pin over both levels | at most 0.3 ns (SDC) | 0.198 ns at slow, 0.166 ns at typical, 0.149 ns at fast, all at a register tree leaf buffer of `u_column_0`, on the earlier column | own checks, release run |
-| Clock-path slew, every clock pin of the column alone under its own constraints | at most 0.3 ns (SDC) | 0.179 ns at slow, 0.152 ns at typical, 0.140 ns at fast | own clock-slew check, run 7 |
-| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.240 ns at slow, hold +0.041 ns at fast; shift setup +6.822 ns, hold +0.041 ns | own checks, release run |
-| Column port budgets in context | every port within its budget | func 41 of 41 rows, shift 33 of 33; worst lane feedthrough 1.297 ns against 1.40 ns (doc/port_table.rst) | own checks, release run |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | own checks, release run |
-| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.067% (run 7 and release run), array 0.127%, summed 0.08% | signoff runs and own checks, release run |
-| Coverage | 90% of lines and branches | column 100% and 99.0%, array 97.9% and 96.1% | signoff runs, release run |
-| Mutants | 26 of 30, 14 of 20 in control | column 30 and 19, array 29 and 18 | signoff runs, release run |
-| DRC and LVS | clean | column clean (run 7 and release run), array clean (release run) | signoff runs |
-| Power on the workload | (none given) | array 131.9 mW with its four columns (release run), one column 25.83 mW (run 7), at typical | signoff runs |
+| Column cells | about 16,500 (corrected plan in the specification) | 20,883 at synthesis, 29,331 placed | column signoff run |
+| Array top cells (own) | about 14,000 (corrected plan in the specification) | 7,426 at synthesis, 13,793 placed | array signoff run |
+| Column outline | about 1:2.5 at 52%, die at most 1,150,000 um2 | 679.2 x 1,680 um (1:2.47), 1,141,056 um2 | column signoff run |
+| Die outline | about 1.3:1 at 50%, at most 6,020,000 um2 | 2,816.8 x 2,124 um (1.33:1), 5,982,883 um2 | array signoff run |
+| Channels between columns | at most 20 um | 19.68 um | array floorplan check |
+| Column setup, slow, extracted | met | +0.040 ns | column signoff run |
+| Column hold, fast, extracted | met | +0.062 ns | column signoff run |
+| Array setup and hold, extracted (columns by their views) | met | setup +0.672 ns at slow, hold +0.068 ns at fast | array signoff run |
+| Column insertion delay and skew | at most 2.3 ns and 0.25 ns | column alone 1.917 ns mean and 0.203 ns at slow; in context 2.125 to 2.127 ns from the pin and 0.215 ns at slow | column signoff run; own clock-tree check |
+| Insertion delay and skew over both levels | at most 5.1 ns and 0.6 ns | 3.875 ns and 0.287 ns at slow | own clock-tree check |
+| Clock-path slew, every clock tree pin over both levels | at most 0.3 ns (SDC) | 0.179 ns at slow, 0.152 ns at typical, 0.140 ns at fast, all in `u_column_0` | own clock-slew check |
+| Clock-path slew, every clock pin of the column alone under its own constraints | at most 0.3 ns (SDC) | 0.179 ns at slow, 0.152 ns at typical, 0.140 ns at fast | own clock-slew check |
+| Flat timing across both levels, extracted | setup and hold met in both modes | func setup +0.313 ns at slow, hold +0.034 ns at fast; shift setup +6.950 ns, hold +0.034 ns | own flat timing check |
+| Column port budgets in context | every port within its budget | func 41 of 41 rows, shift 33 of 33; worst lane feedthrough 1.253 ns against 1.40 ns (doc/port_table.rst) | own per-port table |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | own TopMetal2 check |
+| Static IR drop | 1.5% in the column, 1.5% in the array | column 0.067%, array 0.126%, summed 0.08% | signoff runs and own IR sum |
+| Coverage | 90% of lines and branches | column 100% and 99.0%, array 97.9% and 96.1% | signoff runs |
+| Mutants | 26 of 30, 14 of 20 in control | column 30 and 19, array 29 and 18 | signoff runs |
+| DRC and LVS | clean | clean at both levels | signoff runs |
+| Power on the workload | (none given) | array 132.5 mW with its four columns, one column 25.83 mW, at typical | signoff runs |
 
 The run records are in `runs/`, each with the commit that adds it.
 `runs/signoff.csv` holds the figures of the last recorded full run of each
@@ -122,7 +117,7 @@ from an abstract of the placed column (without the column's timing views),
 each of the two floorplan checks on a wrong setting, which must fail, the
 queue proof and its refusal, and `signoff run --early` on the placed column
 and the synthesized array. A clean-clone dry run with an empty HOME and
-`CI=true` took 12.4 minutes on commit `6795f66`, the release 1.4 commit.
+`CI=true` took 20.5 minutes on commit `464ef06`, the release 1.5 commit.
 
 `make layout` takes both levels to GDS, and `make views-column` writes the
 column's abstract and its Liberty at slow, typical and fast.
@@ -144,7 +139,7 @@ constraint set gives it, and the GDS by KLayout. The column's constraints
 carry the specification's `sg13g2_buf_4` on `core_clk`, which the column's
 flow and sign-off read as well. `make
 handoff-bad` shows each read-back failing on a bad input. In the release run,
-`make -j4 handoff` took 133 seconds, and every read-back passed. `make own-checks`
+`make -j4 handoff` took 267 seconds, and every read-back passed. `make own-checks`
 runs the project's own checks (flat timing, the per-port table in both modes, the clock tree
 over both levels, the slew at every clock tree pin in each mode and corner, over both levels flat and in the column alone under its own constraint set, TopMetal2 spacing, the summed IR drop, the scan shift and
 the four-state reset simulations), and `make own-checks-bad` shows each of
